@@ -1,0 +1,148 @@
+Design review
+=============
+
+The plan was reviewed before design work by readers who had no part in it and
+who had only the requirements and the plan. Each finding below came with a
+failing case. The table gives the case, its severity, what was changed, and the
+bench run (``+test=NAME`` of the top-level testbench) or flow run that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 32 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - Strobes 254 and 255 complete words 126 and 127 of both channels of a
+       bank, four writes in two strobes. A scheduler sized for two writes every
+       two strobes loses word 127 of channel b+8.
+     - minor
+     - Words are written at strobes 2, 4 to 254 and at 255, at most two writes
+       a strobe, in two different cycles.
+     - ``boundaries``: a full burst, then points with n = 253 and 254 on both
+       channels of every bank
+   * - R2
+     - A capture write and a point read on the same bank word in one cycle; the
+       two-port SRAM has no collision handling, and a held write could meet the
+       bank's second write of the strobe.
+     - minor
+     - Superseded by the slot valid flag (case S2): only an invalid slot is
+       written and an invalid slot is never read, so the two ports never meet
+       on one word. ``rtb_sample_bank`` asserts it.
+     - ``capture``: points during a burst aimed at the words being written, on
+       both channels, with zero terms from that slot; the assertion in every run
+   * - R3
+     - A core reset in mid-burst, or one strobe ignored for short spacing,
+       leaves a burst open; the next event completes it, later events shift,
+       and a restart is refused because a burst is always in progress.
+     - serious
+     - A burst ends after more than eight idle cycles, a burst that is not 256
+       samples is discarded and counted, and a restart is accepted at any time.
+     - ``capture``: reset mid-burst, a strobe too soon, a restart mid-burst, each
+       followed by a clean event checked point by point
+   * - R4
+     - With the core in reset and cfg_clk running, a write of capture slot 2
+       gets OKAY, but the capture leaves reset at slot 0.
+     - serious
+     - The cfg domain sees the core reset through its own synchronizer;
+       ``CONTROL`` writes and status reads get SLVERR during it.
+     - ``resets``: AXI write and read during a core reset, at the first served
+       edge after it, and one edge earlier
+   * - R5
+     - The chip's divider puts cfg_clk 0.19 to 0.24 ns after core_clk at the
+       fast corner, so a 0.13 ns path from core_clk to cfg_clk fails hold in
+       silicon while the Liberty view cannot show it.
+     - serious
+     - The integration notes allow 100 ps between the two clock pins, and the
+       constraints add 0.1 ns of setup and hold uncertainty between the clocks.
+     - sign-off timing at the slow and fast corners with that uncertainty;
+       integration notes
+   * - R6
+     - A request during a core reset is said to be counted, but the counter is
+       in reset and reads 0.
+     - minor
+     - Such a request is dropped and not counted.
+     - ``resets``: requests during each reset, counters read after release
+   * - R7
+     - A reset released 20 ps before an edge leaves reset one edge later, so a
+       request on the third edge is dropped with no back-pressure to recover
+       it.
+     - minor
+     - Ports accept on the third edge after a release that meets setup, the
+       fourth otherwise, and senders wait four edges.
+     - ``resets``: access on the first specified cycle after each reset, and one
+       cycle earlier refused
+   * - R8
+     - A corner channel's 40 um cell strip (27,400 um2) would hold two lanes
+       (22,700 um2) and 520 tie cells (3,800 um2), 97% full before clock and
+       hold cells.
+     - minor
+     - Only read-data registers, tie cells and hold cells go in a corner
+       channel, and its lanes sit outside the mouth under soft blockages.
+     - placement and global-route congestion of the first placed run
+   * - R9
+     - Four SRAMs with separate 40 um halos need 2,982 um of row, which does not
+       fit a core sized for 0.80 mm2 of cells.
+     - minor
+     - Adjacent halos overlap, 40 um gaps, a 2,862 um row.
+     - the floorplan check on the placed database
+   * - R10
+     - The read margin is 10 - 0.3 - 7.875 - 0.35 = 1.4 ns, not 1.7 ns.
+     - minor
+     - The specification quotes 7.50 ns and about 1.4 ns.
+     - placed and routed timing of DOUT to the read-data register at the slow
+       corner
+   * - R11
+     - SRAM address hold is 0.85 ns and data hold about 1.0 ns at the slow
+       corner, so about 500 SRAM inputs would need hold buffers.
+     - minor
+     - The SRAM clock pins arrive about 0.5 ns ahead of the surrounding
+       registers.
+     - clock-tree report of the SRAM clock-pin arrival; hold at both corners
+
+A second reading of the plan gave three more cases, all of which held for the
+plan as written.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 32 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - S1
+     - A burst of T0 loses one strobe and is discarded; the slot pointer stays
+       at 0, so T1 lands in slot 0 and is delayed with tx(0), and every later
+       event sits in the wrong slot until software restarts the capture.
+     - serious
+     - The pointer advances at the end of every burst, complete or not. After a
+       reset or restart the capture waits for a burst gap before the first
+       burst.
+     - ``capture``: a discarded burst followed by three clean ones, points
+       checked against the slot each event belongs to
+   * - S2
+     - A burst that is later discarded has already overwritten its slot word by
+       word, and points go on using the slot; a restart or reset in mid-burst
+       does the same.
+     - serious
+     - A valid flag per slot, cleared at a burst's first strobe and set only by
+       a complete burst. Terms of an invalid slot are zero and the bank is not
+       read.
+     - ``capture``: points during and after a discarded, an over-long, an
+       abandoned and a reset burst
+   * - S3
+     - A core reset asserted just after the SRAM clock edge clears the address
+       and enable registers asynchronously inside the SRAM's 0.85 to 1.0 ns hold
+       window, which can corrupt a stored word; neither simulation nor static
+       timing shows it.
+     - serious
+     - No register that drives an SRAM address, data or enable pin has an
+       asynchronous reset; those registers are cleared synchronously from the
+       synchronized reset. A core reset also clears every slot valid flag.
+     - RTL structure (the SRAM-side registers have no reset pin in use); the
+       ``resets`` run checks that the slots read invalid after a core reset
