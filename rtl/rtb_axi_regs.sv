@@ -1,0 +1,329 @@
+// AXI4-Lite register slave on cfg_clk. Each channel raises its ready one cycle
+// after it samples the valids, and the access takes effect at the handshake
+// edge, where a refused write changes nothing but REFUSED_WRITES. Every
+// configuration register is loaded through its own clock gate enabled by its
+// write strobe, and core status and counters are read straight from core_clk.
+module rtb_axi_regs (
+  input  logic                       clk,
+  input  logic                       rst_n,
+  input  logic                       core_reset_active,
+  input  logic                       scan_en,
+  input  logic [11:0]                s_axi_awaddr,
+  input  logic                       s_axi_awvalid,
+  output logic                       s_axi_awready,
+  input  logic [31:0]                s_axi_wdata,
+  input  logic [3:0]                 s_axi_wstrb,
+  input  logic                       s_axi_wvalid,
+  output logic                       s_axi_wready,
+  output logic [1:0]                 s_axi_bresp,
+  output logic                       s_axi_bvalid,
+  input  logic                       s_axi_bready,
+  input  logic [11:0]                s_axi_araddr,
+  input  logic                       s_axi_arvalid,
+  output logic                       s_axi_arready,
+  output logic [31:0]                s_axi_rdata,
+  output logic [1:0]                 s_axi_rresp,
+  output logic                       s_axi_rvalid,
+  input  logic                       s_axi_rready,
+  input  logic                       points_busy,
+  input  logic [31:0]                capture_status,
+  input  logic [15:0]                dropped_requests,
+  input  logic [15:0]                ignored_strobes,
+  input  logic [15:0]                discarded_bursts,
+  output logic [3:0][2:0][15:0]      source_position,
+  output logic [15:0][2:0][15:0]     centre_position,
+  output logic [3:0][15:0][5:0]      weight,
+  output logic [17:0]                zone_start,
+  output logic                       control_restart,
+  output logic [1:0]                 control_slot,
+  output logic                       control_clear
+);
+
+  localparam logic [1:0] OKAY = 2'b00;
+  localparam logic [1:0] SLVERR = 2'b10;
+
+  localparam logic [9:0] ID_WORD = 10'h000;
+  localparam logic [9:0] CONTROL_WORD = 10'h001;
+  localparam logic [9:0] STATUS_WORD = 10'h002;
+  localparam logic [9:0] DROPPED_WORD = 10'h003;
+  localparam logic [9:0] IGNORED_WORD = 10'h004;
+  localparam logic [9:0] DISCARDED_WORD = 10'h005;
+  localparam logic [9:0] REFUSED_WORD = 10'h006;
+  localparam logic [9:0] ZONE_WORD = 10'h007;
+  localparam logic [9:0] SOURCE_WORD = 10'h010;
+  localparam logic [9:0] CENTRE_WORD = 10'h040;
+  localparam logic [9:0] WEIGHT_WORD = 10'h080;
+
+  localparam logic [31:0] ID_VALUE = 32'h4A52_0001;
+
+  logic                    write_ready;
+  logic                    write_done;
+  logic [9:0]              write_word;
+  logic                    write_full;
+  logic                    write_control;
+  logic                    write_zone;
+  logic                    write_source;
+  logic                    write_centre;
+  logic                    write_weight;
+  logic                    write_config;
+  logic                    write_accepted;
+  logic                    write_go;
+  logic                    control_go;
+
+  logic                    zone_strobe;
+  logic [31:0]             source_read [12];
+  logic [31:0]             centre_read [48];
+  logic [31:0]             weight_read [64];
+
+  logic                    read_done;
+  logic [9:0]              read_word;
+  logic [31:0]             read_value;
+  logic                    read_error;
+
+  logic [15:0]             refused_writes;
+
+  // write handshake
+  assign write_done = write_ready && s_axi_awvalid && s_axi_wvalid;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      write_ready <= 1'b0;
+      s_axi_bvalid <= 1'b0;
+      s_axi_bresp <= OKAY;
+    end else begin
+      write_ready <= s_axi_awvalid && s_axi_wvalid && !s_axi_bvalid && !write_ready;
+      if (write_done) begin
+        s_axi_bvalid <= 1'b1;
+        s_axi_bresp <= write_accepted ? OKAY : SLVERR;
+      end else if (s_axi_bready) begin
+        s_axi_bvalid <= 1'b0;
+      end
+    end
+  end
+
+  assign s_axi_awready = write_ready;
+  assign s_axi_wready = write_ready;
+
+  // write decode
+  assign write_word = s_axi_awaddr[11:2];
+  assign write_full = s_axi_wstrb == 4'b1111;
+  assign write_control = write_word == CONTROL_WORD;
+  assign write_zone = write_word == ZONE_WORD;
+  assign write_source = write_word[9:4] == SOURCE_WORD[9:4] && write_word[1:0] != 2'd3;
+  assign write_centre = write_word[9:6] == CENTRE_WORD[9:6] && write_word[1:0] != 2'd3;
+  assign write_weight = write_word[9:6] == WEIGHT_WORD[9:6];
+  assign write_config = write_zone || write_source || write_centre || write_weight;
+
+  assign write_accepted = write_full && ((write_config && !points_busy) || (write_control && !core_reset_active));
+  assign write_go = write_done && write_accepted;
+  assign control_go = write_go && write_control;
+
+  // configuration registers
+  logic zone_clk;
+
+  assign zone_strobe = write_go && write_zone;
+
+  rtb_clock_gate u_zone_gate (
+    .clk         (clk),
+    .enable      (zone_strobe),
+    .test_enable (scan_en),
+    .gated_clk   (zone_clk)
+  );
+
+  always_ff @(posedge zone_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      zone_start <= 18'd0;
+    end else begin
+      zone_start <= s_axi_wdata[17:0];
+    end
+  end
+
+  for (genvar e = 0; e < 4; e++) begin : g_source
+    for (genvar a = 0; a < 3; a++) begin : g_axis
+      logic        strobe;
+      logic        register_clk;
+      logic [15:0] value;
+
+      assign strobe = write_go && write_word == SOURCE_WORD + 10'(4 * e + a);
+
+      rtb_clock_gate u_gate (
+        .clk         (clk),
+        .enable      (strobe),
+        .test_enable (scan_en),
+        .gated_clk   (register_clk)
+      );
+
+      always_ff @(posedge register_clk or negedge rst_n) begin
+        if (!rst_n) begin
+          value <= 16'd0;
+        end else begin
+          value <= s_axi_wdata[15:0];
+        end
+      end
+
+      assign source_position[e][a] = value;
+      assign source_read[3 * e + a] = {16'd0, value};
+    end
+  end
+
+  for (genvar c = 0; c < 16; c++) begin : g_centre
+    for (genvar a = 0; a < 3; a++) begin : g_axis
+      logic        strobe;
+      logic        register_clk;
+      logic [15:0] value;
+
+      assign strobe = write_go && write_word == CENTRE_WORD + 10'(4 * c + a);
+
+      rtb_clock_gate u_gate (
+        .clk         (clk),
+        .enable      (strobe),
+        .test_enable (scan_en),
+        .gated_clk   (register_clk)
+      );
+
+      always_ff @(posedge register_clk or negedge rst_n) begin
+        if (!rst_n) begin
+          value <= 16'd0;
+        end else begin
+          value <= s_axi_wdata[15:0];
+        end
+      end
+
+      assign centre_position[c][a] = value;
+      assign centre_read[3 * c + a] = {16'd0, value};
+    end
+  end
+
+  for (genvar e = 0; e < 4; e++) begin : g_weight
+    for (genvar c = 0; c < 16; c++) begin : g_channel
+      logic       strobe;
+      logic       register_clk;
+      logic [5:0] value;
+
+      assign strobe = write_go && write_word == WEIGHT_WORD + 10'(16 * e + c);
+
+      rtb_clock_gate u_gate (
+        .clk         (clk),
+        .enable      (strobe),
+        .test_enable (scan_en),
+        .gated_clk   (register_clk)
+      );
+
+      always_ff @(posedge register_clk or negedge rst_n) begin
+        if (!rst_n) begin
+          value <= 6'd0;
+        end else begin
+          value <= s_axi_wdata[5:0];
+        end
+      end
+
+      assign weight[e][c] = value;
+      assign weight_read[16 * e + c] = {26'd0, value};
+    end
+  end
+
+  // control pulses
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      control_restart <= 1'b0;
+      control_clear <= 1'b0;
+      control_slot <= 2'd0;
+    end else begin
+      control_restart <= control_go && s_axi_wdata[4];
+      control_clear <= control_go && s_axi_wdata[8];
+      if (control_go && s_axi_wdata[4]) begin
+        control_slot <= s_axi_wdata[1:0];
+      end
+    end
+  end
+
+  // A CLEAR acts on the core counters at the next core_clk edge, which no
+  // cfg_clk read can see before the next cfg_clk edge, so REFUSED_WRITES is
+  // cleared at the handshake edge itself.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      refused_writes <= 16'd0;
+    end else if (control_go && s_axi_wdata[8]) begin
+      refused_writes <= 16'd0;
+    end else if (write_done && !write_accepted && refused_writes != 16'hffff) begin
+      refused_writes <= refused_writes + 16'd1;
+    end
+  end
+
+  // read handshake
+  assign read_done = s_axi_arready && s_axi_arvalid;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      s_axi_arready <= 1'b0;
+      s_axi_rvalid <= 1'b0;
+      s_axi_rresp <= OKAY;
+    end else begin
+      s_axi_arready <= s_axi_arvalid && !s_axi_rvalid && !s_axi_arready;
+      if (read_done) begin
+        s_axi_rvalid <= 1'b1;
+        s_axi_rresp <= read_error ? SLVERR : OKAY;
+      end else if (s_axi_rready) begin
+        s_axi_rvalid <= 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (read_done) begin
+      s_axi_rdata <= read_value;
+    end
+  end
+
+  // read multiplexer
+  assign read_word = s_axi_araddr[11:2];
+
+  always_comb begin
+    read_value = 32'd0;
+    read_error = 1'b0;
+
+    case (read_word)
+      ID_WORD: read_value = ID_VALUE;
+      CONTROL_WORD: read_value = 32'd0;
+      STATUS_WORD: read_value = capture_status;
+      DROPPED_WORD: read_value = {16'd0, dropped_requests};
+      IGNORED_WORD: read_value = {16'd0, ignored_strobes};
+      DISCARDED_WORD: read_value = {16'd0, discarded_bursts};
+      REFUSED_WORD: read_value = {16'd0, refused_writes};
+      ZONE_WORD: read_value = {14'd0, zone_start};
+      default: read_error = 1'b1;
+    endcase
+
+    for (int e = 0; e < 4; e++) begin
+      for (int a = 0; a < 3; a++) begin
+        if (read_word == SOURCE_WORD + 10'(4 * e + a)) begin
+          read_value = source_read[3 * e + a];
+          read_error = 1'b0;
+        end
+      end
+    end
+    for (int c = 0; c < 16; c++) begin
+      for (int a = 0; a < 3; a++) begin
+        if (read_word == CENTRE_WORD + 10'(4 * c + a)) begin
+          read_value = centre_read[3 * c + a];
+          read_error = 1'b0;
+        end
+      end
+    end
+    for (int e = 0; e < 4; e++) begin
+      for (int c = 0; c < 16; c++) begin
+        if (read_word == WEIGHT_WORD + 10'(16 * e + c)) begin
+          read_value = weight_read[16 * e + c];
+          read_error = 1'b0;
+        end
+      end
+    end
+
+    // core registers during a core reset
+    if (core_reset_active && read_word >= STATUS_WORD && read_word <= DISCARDED_WORD) begin
+      read_value = 32'd0;
+      read_error = 1'b1;
+    end
+  end
+
+endmodule

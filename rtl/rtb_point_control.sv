@@ -1,0 +1,143 @@
+// Point pipeline control. Every accepted request enters a shift line of valid
+// bits, one per cycle of latency, and each pipeline step takes its control from
+// a fixed tap of that line. Because requests are at least one point interval
+// apart, at most one point occupies each window of taps, so the schedule needs
+// no counters and the latency is the same for every point.
+module rtb_point_control #(
+  parameter int DISTANCE_UNITS = 3,
+  parameter int SLOTS = (20 + DISTANCE_UNITS - 1) / DISTANCE_UNITS
+) (
+  input  logic                    clk,
+  input  logic                    rst_n,
+  input  logic [15:0]             seq_x,
+  input  logic [15:0]             seq_y,
+  input  logic [15:0]             seq_z,
+  input  logic [7:0]              seq_tag,
+  input  logic                    seq_valid,
+  input  logic                    control_restart,
+  input  logic                    control_clear,
+  output logic                    restart_pulse,
+  output logic                    clear_pulse,
+  output logic signed [15:0]      point_x,
+  output logic signed [15:0]      point_y,
+  output logic signed [15:0]      point_z,
+  output logic [SLOTS-1:0]        issue_slot,
+  output logic [SLOTS-1:0]        store_slot,
+  output logic [7:0]              read_phase,
+  output logic                    sum_first,
+  output logic                    sum_last,
+  output logic                    points_busy,
+  output logic                    up_valid,
+  output logic [7:0]              up_tag,
+  output logic [15:0]             dropped_requests
+);
+
+  localparam int INTERVAL = (DISTANCE_UNITS == 3) ? 8 : 10;
+  localparam int FIRST_READ = (DISTANCE_UNITS == 3) ? 12 : 15;
+  localparam int LATENCY = FIRST_READ + 15;
+  localparam int STORE_OFFSET = 9;
+
+  logic [LATENCY:1] in_flight;
+  logic             accept;
+  logic             too_soon;
+
+  logic [3:0][7:0]  tag_ring;
+  logic [1:0]       tag_write;
+  logic [1:0]       tag_read;
+
+  logic             restart_seen;
+  logic             clear_seen;
+
+  // request acceptance
+  assign too_soon = |in_flight[INTERVAL-1:1];
+  assign accept = seq_valid && !too_soon;
+
+  always_ff @(posedge clk) begin
+    if (accept) begin
+      point_x <= seq_x;
+      point_y <= seq_y;
+      point_z <= seq_z;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      in_flight <= '0;
+    end else begin
+      in_flight <= {in_flight[LATENCY-1:1], accept};
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      points_busy <= 1'b0;
+    end else begin
+      points_busy <= accept || (|in_flight[LATENCY-1:1]);
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      dropped_requests <= '0;
+    end else if (clear_pulse) begin
+      dropped_requests <= '0;
+    end else if (seq_valid && too_soon && dropped_requests != 16'hffff) begin
+      dropped_requests <= dropped_requests + 16'd1;
+    end
+  end
+
+  // schedule taps
+  always_comb begin
+    for (int s = 0; s < SLOTS; s++) begin
+      issue_slot[s] = in_flight[1+s];
+      store_slot[s] = in_flight[STORE_OFFSET+s];
+    end
+    for (int j = 0; j < 8; j++) begin
+      read_phase[j] = in_flight[FIRST_READ+j];
+    end
+  end
+
+  assign sum_first = in_flight[FIRST_READ+5];
+  assign sum_last = in_flight[FIRST_READ+12];
+  assign up_valid = in_flight[LATENCY];
+
+  // tags of the points in flight
+  always_ff @(posedge clk) begin
+    if (accept) begin
+      tag_ring[tag_write] <= seq_tag;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      tag_write <= '0;
+      tag_read <= '0;
+      up_tag <= '0;
+    end else begin
+      if (accept) begin
+        tag_write <= tag_write + 2'd1;
+      end
+      if (in_flight[LATENCY-1]) begin
+        up_tag <= tag_ring[tag_read];
+        tag_read <= tag_read + 2'd1;
+      end
+    end
+  end
+
+  // control pulses from the cfg_clk domain
+  // CONTROL bits stay high for a whole cfg_clk cycle, two core cycles, so only
+  // their rising edge acts.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      restart_seen <= 1'b0;
+      clear_seen <= 1'b0;
+    end else begin
+      restart_seen <= control_restart;
+      clear_seen <= control_clear;
+    end
+  end
+
+  assign restart_pulse = control_restart && !restart_seen;
+  assign clear_pulse = control_clear && !clear_seen;
+
+endmodule
