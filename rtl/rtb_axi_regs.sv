@@ -237,9 +237,9 @@ module rtb_axi_regs (
     end
   end
 
-  // A CLEAR acts on the core counters at the next core_clk edge, which no
-  // cfg_clk read can see before the next cfg_clk edge, so REFUSED_WRITES is
-  // cleared at the handshake edge itself.
+  // refused writes
+  // We clear REFUSED_WRITES at the handshake edge. The core counters clear one
+  // core_clk edge later, but no cfg_clk read can tell the two apart.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       refused_writes <= 16'd0;

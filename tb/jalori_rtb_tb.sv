@@ -1334,6 +1334,48 @@ module jalori_rtb_tb;
     finish_run();
   endtask
 
+  // Clusters of sources and centres anywhere in the coordinate range, and for
+  // each point a zone start that puts some of its 64 delays in the window, so
+  // the distances use the high bits of the differences and of the root
+  task automatic far_points(int geometries, int count);
+    int cluster_source[3];
+    int cluster_centre[3];
+    int x, y, z;
+    int event_index, channel, sum;
+    for (int g = 0; g < geometries; g++) begin
+      for (int a = 0; a < 3; a++) begin
+        cluster_source[a] = random_range(-30000, 30000);
+        cluster_centre[a] = random_range(-30000, 30000);
+      end
+      foreach (geo_source[e])
+        for (int a = 0; a < 3; a++)
+          geo_source[e][a] = cluster_source[a] + random_range(-2500, 2500);
+      foreach (geo_centre[c])
+        for (int a = 0; a < 3; a++)
+          geo_centre[c][a] = cluster_centre[a] + random_range(-2500, 2500);
+      random_weights(1, 63);
+      tick(LATENCY + 1);
+      load_geometry(0, 1, 1, 1);
+      for (int i = 0; i < count; i++) begin
+        x = sext16(16'(random32()));
+        y = sext16(16'(random32()));
+        z = sext16(16'(random32()));
+        event_index = random_range(0, SLOTS - 1);
+        channel = random_range(0, CHANNELS - 1);
+        sum = distance(x, y, z, geo_source[event_index][0], geo_source[event_index][1],
+                       geo_source[event_index][2]) +
+              distance(x, y, z, geo_centre[channel][0], geo_centre[channel][1], geo_centre[channel][2]);
+        geo_zone = sum - random_range(0, 2000);
+        if (geo_zone < 0) geo_zone = 0;
+        if (geo_zone > 262143) geo_zone = 262143;
+        tick(LATENCY + 1);
+        load_geometry(1, 0, 0, 0);
+        request(x, y, z, 8'(random32()));
+      end
+    end
+    tick(LATENCY + 1);
+  endtask
+
   task automatic test_random();
     int seed;
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
@@ -1370,6 +1412,7 @@ module jalori_rtb_tb;
     random_points(30, INTERVAL, 10);
     tick(LATENCY);
     read_status();
+    far_points(4, 40);
     require(sb.cover_nonzero > 1000 && sb.cover_invalid > 100, "used terms and terms of a slot being written");
     finish_run();
   endtask

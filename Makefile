@@ -1,0 +1,32 @@
+# jalori_rtb: one flat block, RTL to GDS and sign-off
+
+SIGNOFF ?= signoff
+CONFIG := signoff/jalori_rtb.toml
+JOBS ?= 8
+
+.PHONY: all bench ci ci-signoff early model-test signoff
+
+all: place
+
+include flow/flow.mk
+
+# Reference model self-test
+model-test:
+	python3 model/rtb_model.py --self-test
+
+# Bench on the RTL, through the sign-off command
+bench:
+	$(SIGNOFF) run $(CONFIG) --only design,bench -j $(JOBS) --out build/signoff/bench
+
+# What CI runs on every landing
+ci-signoff:
+	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,mutants -j $(JOBS) --out build/signoff/ci
+
+early: place
+	$(SIGNOFF) run $(CONFIG) --early build/flow/results/ihp-sg13g2/jalori_rtb/base/3_3_place_gp.odb -j $(JOBS) --out build/signoff/early
+
+ci: model-test ci-signoff place check-floorplan check-floorplan-selftest early
+
+# Every level from a clean checkout to GDS, then the whole sign-off
+signoff: gds
+	$(SIGNOFF) run $(CONFIG) -j $(JOBS)
