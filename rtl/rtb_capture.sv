@@ -206,7 +206,7 @@ module rtb_capture (
   // and one select pair per 10-bit group, so that no copy drives more than 16
   // loads.
   for (genvar b = 0; b < 8; b++) begin : g_bank
-    (* keep *) logic even_copy;
+    (* keep *) logic [1:0] even_copy;
     (* keep *) logic last_copy;
     logic [3:0]  select_upper;
     logic [3:0]  select_lower;
@@ -215,10 +215,10 @@ module rtb_capture (
 
     (* keep *) always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
-        even_copy <= 1'b0;
+        even_copy <= 2'b00;
         last_copy <= 1'b0;
       end else begin
-        even_copy <= store_even;
+        even_copy <= {2{store_even}};
         last_copy <= last_sample;
       end
     end
@@ -242,8 +242,11 @@ module rtb_capture (
     end
 
     always_ff @(posedge clk) begin
-      if (even_copy) begin
-        even_sample[b + 8] <= upper_sample[b];
+      if (even_copy[0]) begin
+        even_sample[b + 8][4:0] <= upper_sample[b][4:0];
+      end
+      if (even_copy[1]) begin
+        even_sample[b + 8][9:5] <= upper_sample[b][9:5];
       end
     end
 

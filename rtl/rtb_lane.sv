@@ -46,16 +46,19 @@ module rtb_lane (
   // The pair select and the fraction each gate a full row of bits, so they
   // are registered twice and every copy serves half of the row. keep on the
   // blocks stops Yosys from merging the copies.
-  logic       odd_near_a2;
-  logic       odd_far_a2;
+  logic [1:0] odd_near_a2;
+  logic [1:0] odd_far_a2;
   logic [2:0] fraction_low_a2;
   logic [2:0] fraction_high_a2;
 
-  (* keep *) always_ff @(posedge clk)
-    odd_near_a2 <= odd_a1;
+  // The pair select gates 10-bit rows twice over, so it has four copies.
+  for (genvar k = 0; k < 2; k++) begin : pair_select
+    (* keep *) always_ff @(posedge clk)
+      odd_near_a2[k] <= odd_a1;
 
-  (* keep *) always_ff @(posedge clk)
-    odd_far_a2 <= odd_a1;
+    (* keep *) always_ff @(posedge clk)
+      odd_far_a2[k] <= odd_a1;
+  end
 
   (* keep *) always_ff @(posedge clk)
     fraction_low_a2 <= fraction_a1;
@@ -68,8 +71,10 @@ module rtb_lane (
   logic signed [9:0]  far;
   logic signed [10:0] step;
 
-  assign near = odd_near_a2 ? read_data[19:10] : read_data[9:0];
-  assign far = odd_far_a2 ? read_data[29:20] : read_data[19:10];
+  assign near[4:0] = odd_near_a2[0] ? read_data[14:10] : read_data[4:0];
+  assign near[9:5] = odd_near_a2[1] ? read_data[19:15] : read_data[9:5];
+  assign far[4:0] = odd_far_a2[0] ? read_data[24:20] : read_data[14:10];
+  assign far[9:5] = odd_far_a2[1] ? read_data[29:25] : read_data[19:15];
   assign step = far - near;
 
   // (8 - f) * near + f * far, formed as 8 * near + f * (far - near)

@@ -43,7 +43,8 @@ module rtb_point_control #(
 
   logic [3:0][7:0]  tag_ring;
   logic [1:0]       tag_write;
-  logic [1:0]       tag_read;
+  logic [3:0]       tag_read;
+  logic [7:0]       tag_selected;
 
   logic             restart_seen;
   logic             clear_seen;
@@ -108,18 +109,26 @@ module rtb_point_control #(
     end
   end
 
+  // The read pointer is one-hot, so each of its bits selects one entry.
+  always_comb begin
+    tag_selected = '0;
+    for (int k = 0; k < 4; k++) begin
+      tag_selected = tag_selected | (tag_ring[k] & {8{tag_read[k]}});
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       tag_write <= '0;
-      tag_read <= '0;
+      tag_read <= 4'b0001;
       up_tag <= '0;
     end else begin
       if (accept) begin
         tag_write <= tag_write + 2'd1;
       end
       if (in_flight[LATENCY-1]) begin
-        up_tag <= tag_ring[tag_read];
-        tag_read <= tag_read + 2'd1;
+        up_tag <= tag_selected;
+        tag_read <= {tag_read[2:0], tag_read[3]};
       end
     end
   end

@@ -33,22 +33,21 @@ module rtb_sum (
     else
       last_p1 <= last;
 
-  // The first flag clears half of the accumulator feedback each, so it is
-  // registered twice. keep on the blocks stops Yosys from merging the copies.
-  logic first_low_p1;
-  logic first_high_p1;
+  // The first flag clears the accumulator feedback, a quarter of the bits from
+  // each of four copies. keep on the blocks stops Yosys from merging them.
+  logic [3:0] first_p1;
 
-  (* keep *) always_ff @(posedge clk)
-    first_low_p1 <= first;
-
-  (* keep *) always_ff @(posedge clk)
-    first_high_p1 <= first;
+  for (genvar k = 0; k < 4; k++) begin : first_copy
+    (* keep *) always_ff @(posedge clk)
+      first_p1[k] <= first;
+  end
 
   // Accumulator, cycle P+2
   logic signed [24:0] accumulator;
   logic [24:0]        feedback;
 
-  assign feedback = {accumulator[24:12] & {13{~first_high_p1}}, accumulator[11:0] & {12{~first_low_p1}}};
+  assign feedback = {accumulator[24:18] & {7{~first_p1[3]}}, accumulator[17:12] & {6{~first_p1[2]}},
+                     accumulator[11:6] & {6{~first_p1[1]}}, accumulator[5:0] & {6{~first_p1[0]}}};
 
   always_ff @(posedge clk)
     accumulator <= $signed(feedback) + 25'(tree_q);

@@ -1,0 +1,109 @@
+# Own sign-off checks of jalori_rtb, for the targets that the sign-off command does not measure
+
+CHECKS_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))..)
+CHECKS_RESULTS ?= $(CHECKS_ROOT)/build/flow/results/ihp-sg13g2/jalori_rtb/base
+CHECKS_WORK ?= $(CHECKS_ROOT)/build/checks
+CHECKS_THREADS ?= 4
+CHECKS_OPENROAD ?= openroad -exit -no_splash -threads $(CHECKS_THREADS)
+CHECKS_PYTHON ?= python3
+
+# The latest database of the flow. With none yet, the checks fail on the missing final one.
+CHECKS_STAGES := 1_synth 2_floorplan 3_3_place_gp 3_place 4_cts 5_route 6_final
+CHECKS_ODB ?= $(or $(lastword $(wildcard $(addprefix $(CHECKS_RESULTS)/,$(addsuffix .odb,$(CHECKS_STAGES))))),\
+  $(CHECKS_RESULTS)/6_final.odb)
+
+FANOUT_DESIGN ?= $(CHECKS_ODB)
+CLOCK_TREE_ODB ?= $(CHECKS_ODB)
+SCAN_DESIGN ?= $(CHECKS_ODB)
+SRAM_RESETS_DESIGN ?= $(CHECKS_ODB)
+XPROP_NETLIST ?= $(CHECKS_RESULTS)/1_2_yosys.v
+# Add --stitched for a netlist written from a database with scan chains
+XPROP_ARGS ?=
+
+# The placed database has no clock tree, whatever the latest stage is
+CLOCK_TREE_BAD_ODB ?= $(CHECKS_RESULTS)/3_3_place_gp.odb
+
+.PHONY: own-checks own-checks-selftest \
+  check-fanout check-fanout-selftest \
+  check-clock-tree check-clock-tree-selftest \
+  check-scan check-scan-selftest \
+  check-xprop check-xprop-rtl check-xprop-netlist check-xprop-selftest \
+  check-sram-resets check-sram-resets-selftest
+
+own-checks: check-fanout check-clock-tree check-scan check-xprop check-sram-resets
+
+own-checks-selftest: check-fanout-selftest check-clock-tree-selftest check-scan-selftest \
+  check-xprop-selftest check-sram-resets-selftest
+
+# A selftest passes only when its check fails on the bad input with the expected verdict
+CHECKS_EXPECT_FAILURE = $(CHECKS_PYTHON) $(CHECKS_ROOT)/scripts/expect_failure.py
+
+# Register fanout
+check-fanout:
+	$(CHECKS_OPENROAD) -python $(CHECKS_ROOT)/scripts/check_fanout.py $(FANOUT_DESIGN)
+
+check-fanout-selftest:
+	@mkdir -p $(CHECKS_WORK)
+	$(CHECKS_EXPECT_FAILURE) $(CHECKS_WORK)/fanout_selftest.log \
+	  '^FAIL fanout: 1 data-path registers drive more than 16 sinks, worst wide_reg/Q \(20\)' \
+	  $(CHECKS_OPENROAD) -python $(CHECKS_ROOT)/scripts/check_fanout.py \
+	  $(CHECKS_ROOT)/tests/cases/fanout_wide_register.v --top fanout_wide_register
+
+# Clock tree
+check-clock-tree:
+	CLOCK_TREE_ODB=$(CLOCK_TREE_ODB) $(CHECKS_OPENROAD) $(CHECKS_ROOT)/scripts/clock_tree_report.tcl
+
+check-clock-tree-selftest:
+	@mkdir -p $(CHECKS_WORK)
+	CLOCK_TREE_ODB=$(CLOCK_TREE_BAD_ODB) $(CHECKS_EXPECT_FAILURE) $(CHECKS_WORK)/clock_tree_selftest.log \
+	  '^FAIL clock_tree: no clock tree in ' \
+	  $(CHECKS_OPENROAD) $(CHECKS_ROOT)/scripts/clock_tree_report.tcl
+
+# Scan shift
+check-scan:
+	$(CHECKS_OPENROAD) -python $(CHECKS_ROOT)/scripts/check_scan.py $(SCAN_DESIGN) --work $(CHECKS_WORK)/scan
+
+# One scan flop of a copy of the netlist loses its scan enable, and a small
+# netlist breaks the two structural rules
+check-scan-selftest:
+	@mkdir -p $(CHECKS_WORK)/scan_selftest
+	$(CHECKS_EXPECT_FAILURE) $(CHECKS_WORK)/scan_selftest_rules.log \
+	  '^FAIL scan: chain 0 ends on a synchronizer first stage \(sync_stage_0\), chain 6 crosses clock domains' \
+	  $(CHECKS_OPENROAD) -python $(CHECKS_ROOT)/scripts/check_scan.py \
+	  $(CHECKS_ROOT)/tests/cases/scan_domain_and_end.v --work $(CHECKS_WORK)/scan_selftest_rules
+	$(CHECKS_OPENROAD) -python $(CHECKS_ROOT)/tests/cases/scan_broken_enable.py $(SCAN_DESIGN) \
+	  $(CHECKS_WORK)/scan_selftest/scan_broken_enable.v > $(CHECKS_WORK)/scan_selftest/patch.log 2>&1
+	$(CHECKS_EXPECT_FAILURE) $(CHECKS_WORK)/scan_selftest.log '^FAIL scan: chain [0-7] broken in simulation' \
+	  $(CHECKS_OPENROAD) -python $(CHECKS_ROOT)/scripts/check_scan.py \
+	  $(CHECKS_WORK)/scan_selftest/scan_broken_enable.v --work $(CHECKS_WORK)/scan_selftest
+
+# Four-state reset, on the RTL and on a netlist
+check-xprop: check-xprop-rtl check-xprop-netlist
+
+check-xprop-rtl:
+	$(CHECKS_PYTHON) $(CHECKS_ROOT)/scripts/check_xprop.py --work $(CHECKS_WORK)/xprop
+
+check-xprop-netlist:
+	$(CHECKS_PYTHON) $(CHECKS_ROOT)/scripts/check_xprop.py --netlist $(XPROP_NETLIST) $(XPROP_ARGS) \
+	  --work $(CHECKS_WORK)/xprop
+
+# A copy of the RTL whose s_axi_bvalid register lost its reset
+check-xprop-selftest:
+	@mkdir -p $(CHECKS_WORK)/xprop_selftest
+	sed '0,/^ *s_axi_bvalid <= 1.b0;/{//d}' $(CHECKS_ROOT)/rtl/rtb_axi_regs.sv > $(CHECKS_WORK)/xprop_selftest/rtb_axi_regs.sv
+	@if cmp -s $(CHECKS_ROOT)/rtl/rtb_axi_regs.sv $(CHECKS_WORK)/xprop_selftest/rtb_axi_regs.sv; then \
+	  echo "selftest: the reset of s_axi_bvalid was not found in rtb_axi_regs.sv"; exit 1; fi
+	$(CHECKS_EXPECT_FAILURE) $(CHECKS_WORK)/xprop_selftest.log '^FAIL xprop: rtl: s_axi_bvalid X or Z after reset' \
+	  $(CHECKS_PYTHON) $(CHECKS_ROOT)/scripts/check_xprop.py \
+	  --replace $(CHECKS_WORK)/xprop_selftest/rtb_axi_regs.sv --work $(CHECKS_WORK)/xprop_selftest
+
+# Resets of the registers on SRAM inputs
+check-sram-resets:
+	$(CHECKS_OPENROAD) -python $(CHECKS_ROOT)/scripts/check_sram_resets.py $(SRAM_RESETS_DESIGN)
+
+check-sram-resets-selftest:
+	@mkdir -p $(CHECKS_WORK)
+	$(CHECKS_EXPECT_FAILURE) $(CHECKS_WORK)/sram_resets_selftest.log \
+	  '^FAIL sram_resets: 1 registers on SRAM inputs have a live asynchronous reset, first address_reg/RESET_B' \
+	  $(CHECKS_OPENROAD) -python $(CHECKS_ROOT)/scripts/check_sram_resets.py \
+	  $(CHECKS_ROOT)/tests/cases/sram_resets_async_clear.v --top sram_resets_async_clear
