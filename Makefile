@@ -9,6 +9,7 @@ JOBS ?= 8
 all: place
 
 include flow/flow.mk
+include scripts/checks.mk
 
 # Reference model self-test
 model-test:

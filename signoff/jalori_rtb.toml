@@ -1,0 +1,104 @@
+# Sign-off of jalori_rtb as the flow in flow/ builds it
+include = "signoff/jalori_rtb.limits.toml"
+design = "design.json"
+
+# cfg_clk is divided from core_clk outside the block, its rising edges on
+# every other core_clk rising edge
+related_clocks = [["core_clk", "cfg_clk"]]
+
+[files]
+synth = "build/flow/results/ihp-sg13g2/jalori_rtb/base/1_2_yosys.v"
+odb = "build/flow/results/ihp-sg13g2/jalori_rtb/base/6_final.odb"
+gds = "build/flow/results/ihp-sg13g2/jalori_rtb/base/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/jalori_rtb_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/jalori_rtb_shift.sdc"]
+
+[[macro]]
+name = "RM_IHPSG13_2P_1024x32_c2_bm_bist"
+
+# Port loads and drivers; the uplink drives a longer line than the other outputs
+[[timing.port]]
+name = ["up_*"]
+load_ff = 40
+
+[[timing.port]]
+name = ["*"]
+driver = "sg13g2_buf_2"
+load_ff = 20
+
+# Scan ports: the tester gets 20 ns of the 50 ns shift period on each side.
+# In functional mode they keep the ADC and uplink budgets.
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["shift"]
+input_ns = [0.0, 20.0]
+output_ns = [0.0, 20.0]
+
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["func"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 5.0]
+
+# Functional ports keep their budgets while shifting
+[[timing.port]]
+name = ["adc_*"]
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+
+[[timing.port]]
+name = ["seq_*"]
+modes = ["shift"]
+input_ns = [0.0, 4.5]
+
+[[timing.port]]
+name = ["up_*"]
+modes = ["shift"]
+output_ns = [0.0, 5.0]
+
+[[timing.port]]
+name = ["s_axi_*"]
+modes = ["shift"]
+input_ns = [0.0, 8.0]
+output_ns = [0.0, 8.0]
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "cfg_rst_n"]
+modes = ["func"]
+reason = "asynchronous resets, each released into both clock domains through its own rtb_reset_sync"
+
+[[crossing]]
+scheme = "other"
+from = ["core_rst_n", "cfg_rst_n"]
+modes = ["shift"]
+reason = "test_mode bypasses the reset synchronizers, so the tester drives every register's reset directly and keeps it away from the shift edges"
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops replace the flops after floorplanning and are stitched into eight chains after global placement"
+
+# Register map: word addresses, no field above bit 17, and two response codes
+[[allow]]
+what = "unread_input"
+names = ["s_axi_awaddr[0]", "s_axi_awaddr[1]", "s_axi_araddr[0]", "s_axi_araddr[1]",
+         "s_axi_wdata[18]", "s_axi_wdata[19]", "s_axi_wdata[20]", "s_axi_wdata[21]",
+         "s_axi_wdata[22]", "s_axi_wdata[23]", "s_axi_wdata[24]", "s_axi_wdata[25]",
+         "s_axi_wdata[26]", "s_axi_wdata[27]", "s_axi_wdata[28]", "s_axi_wdata[29]",
+         "s_axi_wdata[30]", "s_axi_wdata[31]"]
+reason = "registers are addressed by word, and no writable field reaches above bit 17"
+
+[[allow]]
+what = "constant_output"
+names = ["s_axi_bresp[0]", "s_axi_rresp[0]",
+         "s_axi_rdata[18]", "s_axi_rdata[19]", "s_axi_rdata[21]", "s_axi_rdata[23]",
+         "s_axi_rdata[26]", "s_axi_rdata[28]", "s_axi_rdata[29]", "s_axi_rdata[31]"]
+reason = "the slave answers OKAY or SLVERR only, and no readable register has these bits"
