@@ -206,8 +206,8 @@ module rtb_capture (
   // and one select pair per 10-bit group, so that no copy drives more than 16
   // loads.
   for (genvar b = 0; b < 8; b++) begin : g_bank
-    (* keep *) logic [1:0] even_copy;
     (* keep *) logic last_copy;
+    logic [1:0]  even_copy;
     logic [3:0]  select_upper;
     logic [3:0]  select_lower;
     logic [29:0] lower_word;
@@ -215,12 +215,25 @@ module rtb_capture (
 
     (* keep *) always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
-        even_copy <= 2'b00;
         last_copy <= 1'b0;
       end else begin
-        even_copy <= {2{store_even}};
         last_copy <= last_sample;
       end
+    end
+
+    // Each half of the held upper sample has its own copy of the store strobe
+    for (genvar k = 0; k < 2; k++) begin : g_even
+      (* keep *) logic copy;
+
+      (* keep *) always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+          copy <= 1'b0;
+        end else begin
+          copy <= store_even;
+        end
+      end
+
+      assign even_copy[k] = copy;
     end
 
     for (genvar g = 0; g < 4; g++) begin : g_group

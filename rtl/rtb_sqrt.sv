@@ -79,16 +79,20 @@ module rtb_sqrt (
       localparam int RECENT = 2 * (s - 1 - STAGE);
 
       logic [J-1:0] root_accept_in;
+      logic [J-1:0] root_shifted_in;
 
       if (STAGE >= 0 && RECENT > 0) begin : from_spare
         assign root_in = {step[STAGE].stage.split.spare_q, step[s-1].root_q[RECENT-1:0]};
         assign root_accept_in = root_in;
+        assign root_shifted_in = root_in;
       end else if (STAGE == s - 1) begin : from_stage
         assign root_in = step[s-1].root_q;
         assign root_accept_in = step[s-1].stage.accept_copy.root_q;
+        assign root_shifted_in = step[s-1].stage.shifted_copy.root_q;
       end else begin : from_previous
         assign root_in = step[s-1].root_q;
         assign root_accept_in = root_in;
+        assign root_shifted_in = root_in;
       end
       assign window = {step[s-1].remainder_q, step[s-1].rest.rest_q[REST+3:REST]};
 
@@ -98,7 +102,7 @@ module rtb_sqrt (
       // Second iteration after an accept, window - (24q + 9), or after a
       // reject, window - (8q + 1). Each is only used in its own case, where it
       // fits J+4 bits, so the upper bits are dropped.
-      assign accepted_difference = window[J+3:0] - {root_accept_in, 4'b0000} - {1'b0, root_accept_in, 3'b000} - (J+4)'(9);
+      assign accepted_difference = window[J+3:0] - {root_accept_in, 4'b0000} - {1'b0, root_shifted_in, 3'b000} - (J+4)'(9);
       assign rejected_difference = window[J+3:0] - {1'b0, root_in, 3'b001};
 
       assign first_accept = ~first_difference[J+4];
@@ -140,8 +144,16 @@ module rtb_sqrt (
         remainder_q <= remainder_next;
 
       // The next pair's second iteration after an accept takes the root bits
-      // twice, from a copy of their own, to keep each copy under 16 loads.
+      // twice, once shifted, each from a copy of its own, to keep every copy
+      // under 16 loads.
       if (s < 8) begin : accept_copy
+        (* keep *) logic [K-1:0] root_q;
+
+        (* keep *) always_ff @(posedge clk)
+          root_q <= root_next;
+      end
+
+      if (s < 8) begin : shifted_copy
         (* keep *) logic [K-1:0] root_q;
 
         (* keep *) always_ff @(posedge clk)
