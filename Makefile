@@ -21,13 +21,17 @@ bench:
 
 # What CI runs on every landing
 ci-signoff:
-	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,mutants -j $(JOBS) --out build/signoff/ci
+	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,coverage,mutants -j $(JOBS) --out build/signoff/ci
 
 early: place
 	$(SIGNOFF) run $(CONFIG) --early build/flow/results/ihp-sg13g2/jalori_rtb/base/3_3_place_gp.odb -j $(JOBS) --out build/signoff/early
 
 ci: model-test ci-signoff place check-floorplan check-floorplan-selftest early
 
-# Every level from a clean checkout to GDS, then the whole sign-off
-signoff: gds
-	$(SIGNOFF) run $(CONFIG) -j $(JOBS)
+# Every level from a clean checkout to GDS and the hand-off views, then the
+# whole sign-off and the project's own checks; both run before either fails
+signoff: views
+	status=0; \
+	$(SIGNOFF) run $(CONFIG) -j $(JOBS) || status=1; \
+	$(MAKE) --no-print-directory own-checks || status=1; \
+	exit $$status

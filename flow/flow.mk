@@ -99,3 +99,17 @@ check-floorplan-selftest:
 	else \
 	  cat $(FLOW_WORK)/check_floorplan_selftest.log; echo "selftest: failed for another reason"; exit 1; \
 	fi
+
+# Hand-off views: LEF, Liberty at the slow and fast corners (a session each),
+# netlist, SPEF and SDC, next to the GDS
+FLOW_VIEWS := $(FLOW_WORK)/views
+
+.PHONY: views
+views: gds
+	for corner in slow fast; do \
+	  JALORI_CORNER=$$corner JALORI_RESULTS=$(FLOW_RESULTS) JALORI_VIEWS_DIR=$(FLOW_VIEWS) \
+	  JALORI_ROOT=$(FLOW_ROOT) FLOW_HOME=$(FLOW_HOME) \
+	  openroad -exit -no_init -threads 1 $(FLOW_ROOT)/flow/views.tcl > $(FLOW_VIEWS)_$$corner.log 2>&1 \
+	    || { tail -20 $(FLOW_VIEWS)_$$corner.log; exit 1; }; \
+	done
+	cp $(FLOW_RESULTS)/6_final.gds $(FLOW_VIEWS)/jalori_rtb.gds

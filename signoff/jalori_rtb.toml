@@ -1,6 +1,9 @@
 # Sign-off of jalori_rtb as the flow in flow/ builds it
 include = "signoff/jalori_rtb.limits.toml"
 design = "design.json"
+# A flat block of 45,000 cells with eight SRAMs: the tools get four times
+# their usual time-outs
+patience = 4
 
 # cfg_clk is divided from core_clk outside the block, its rising edges on
 # every other core_clk rising edge
@@ -102,3 +105,9 @@ names = ["s_axi_bresp[0]", "s_axi_rresp[0]",
          "s_axi_rdata[18]", "s_axi_rdata[19]", "s_axi_rdata[21]", "s_axi_rdata[23]",
          "s_axi_rdata[26]", "s_axi_rdata[28]", "s_axi_rdata[29]", "s_axi_rdata[31]"]
 reason = "the slave answers OKAY or SLVERR only, and no readable register has these bits"
+
+# Power from the sustained stretch of the workload run, requests at the full rate
+[power]
+workload = "test=workload"
+from_ns = "sustained_start_ns"
+to_ns = "sustained_end_ns"
