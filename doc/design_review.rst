@@ -58,8 +58,9 @@ bench run (``+test=NAME`` of the top-level testbench) or flow run that covers it
      - serious
      - The integration notes allow 100 ps between the two clock pins, and the
        constraints add 0.1 ns of setup and hold uncertainty between the clocks.
-     - sign-off timing at the slow and fast corners with that uncertainty;
-       integration notes
+     - sign-off timing of run r05 at the slow, typical and fast corners with
+       that uncertainty (its sdc and constrained checks pass); integration
+       notes
    * - R6
      - A request during a core reset is said to be counted, but the counter is
        in reset and reads 0.
@@ -82,26 +83,29 @@ bench run (``+test=NAME`` of the top-level testbench) or flow run that covers it
      - minor
      - Only read-data registers, tie cells and hold cells go in a corner
        channel, and its lanes sit outside the mouth under soft blockages.
-     - placement and global-route congestion of the first placed run
+     - runs r02 and r03: the channels hold only read-data registers and tie
+       cells, and global routing at density 0.45 has no overflow
    * - R9
      - Four SRAMs with separate 40 um halos need 2,982 um of row, which does not
        fit a core sized for 0.80 mm2 of cells.
      - minor
      - Adjacent halos overlap, 40 um gaps, a 2,862 um row.
-     - the floorplan check on the placed database
+     - ``scripts/check_floorplan.py`` on every placed database, in CI
    * - R10
      - The read margin is 10 - 0.3 - 7.875 - 0.35 = 1.4 ns, not 1.7 ns.
      - minor
      - The specification quotes 7.50 ns and about 1.4 ns.
-     - placed and routed timing of DOUT to the read-data register at the slow
-       corner
+     - sign-off timing of run r05 at the slow corner: the worst DOUT to
+       read-data register path has +0.93 ns; bank 1's read-data registers load
+       B_DOUT with 92.7 fF (over the 64 fF limit), an open item
    * - R11
      - SRAM address hold is 0.85 ns and data hold about 1.0 ns at the slow
        corner, so about 500 SRAM inputs would need hold buffers.
      - minor
      - The SRAM clock pins arrive about 0.5 ns ahead of the surrounding
        registers.
-     - clock-tree report of the SRAM clock-pin arrival; hold at both corners
+     - ``scripts/clock_tree_report.tcl`` on run r05 (0.31 to 0.43 ns ahead at
+       the slow corner); hold at B_ADDR still misses by 0.22 ns, an open item
 
 A second reading of the plan gave three more cases, all of which held for the
 plan as written.
@@ -144,5 +148,6 @@ plan as written.
      - No register that drives an SRAM address, data or enable pin has an
        asynchronous reset; those registers are cleared synchronously from the
        synchronized reset. A core reset also clears every slot valid flag.
-     - RTL structure (the SRAM-side registers have no reset pin in use); the
-       ``resets`` run checks that the slots read invalid after a core reset
+     - ``scripts/check_sram_resets.py`` on run r05 (416 registers, none with a
+       live asynchronous reset); the ``resets`` run checks that the slots read
+       invalid after a core reset

@@ -21,7 +21,7 @@ FLOW_SDC := $(addprefix $(FLOW_ROOT)/constraints/,jalori_rtb_flow.sdc jalori_rtb
 FLOW_FLOORPLAN ?= $(FLOW_ROOT)/flow/floorplan.toml
 FLOW_SLOW_LIB := $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 
-.PHONY: synth floorplan place place-detail cts route gds place-image \
+.PHONY: synth floorplan place place-detail cts route gds place-image gds-image \
   check-floorplan check-floorplan-selftest
 
 synth:
@@ -113,3 +113,7 @@ views: gds
 	    || { tail -20 $(FLOW_VIEWS)_$$corner.log; exit 1; }; \
 	done
 	cp $(FLOW_RESULTS)/6_final.gds $(FLOW_VIEWS)/jalori_rtb.gds
+
+gds-image:
+	$(FLOW_IMAGE_PYTHON) $(FLOW_ROOT)/flow/gds_image.py --gds $(FLOW_RESULTS)/6_final.gds \
+	  --layers $(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.lyp --png $(FLOW_WORK)/route.png

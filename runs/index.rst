@@ -50,3 +50,23 @@ count. Area is the standard-cell area without fill, in mm2.
      -
      - 0.612 before scan
      - r02_placement.rst
+   * - r04 stock clock tree on r02's placement
+     - 72a30a6 + flow
+     - global route (stopped)
+     - +0.020 (after the tree)
+     -
+     - -0.329 (SRAM A_ADDR)
+     - not converged
+     -
+     -
+     - r04_clock_tree.rst
+   * - r05 first full pass, clock tuning
+     - d96a79e
+     - GDS, sign-off by groups
+     - -0.667 (sign-off)
+     - 37 (sign-off, endpoints summed)
+     - -0.133 fast, -0.218 slow (sign-off)
+     - 0
+     - 0
+     - 0.764
+     - r05_first_pass.rst

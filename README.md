@@ -8,40 +8,47 @@ requests it sums 64 delayed, interpolated and apodized samples into one 20-bit
 output, one point every 8 cycles with a fixed latency of 27 cycles. The chip
 uses it four times.
 
-![placed layout](runs/jalori_rtb_place.png)
+![routed layout, run r05](runs/jalori_rtb_route.png)
 
-The RTL is complete at full size and its testbench passes. The block is
-placed with its designed floorplan, scan chains and clock tuning, and is being
-taken through detailed routing; it is **not signed off**. What is closed and
-what is open is listed below the targets. The figures come from commit
-d96a79e unless a line says otherwise.
+The RTL is complete at full size, frozen for the first pass, and its
+testbench passes. The block has been taken through routing and streamed to
+GDS (picture above, run r05) and through a first sign-off run by groups; it
+is **not signed off**: setup, hold, clock slew and two electrical limits miss
+(`signoff/pending`). Figures come from commit d96a79e, run r05, unless a line
+says otherwise.
 
 ## Targets
 
 | target (specification) | measured | run |
 |---|---|---|
-| one point every 8 cycles (12.5 M points/s) | 8 cycles (`bench_cycles_per_point`) | bench, workload run |
-| fixed latency, at most 30 cycles | 27 cycles for every point, every run | bench, all runs |
+| one point every 8 cycles (12.5 M points/s) | 8 cycles (`bench_cycles_per_point`) | bench, workload |
+| fixed latency, at most 30 cycles | 27 cycles for every point, every run; also on both netlists (gatesim) | bench, r05 |
 | about 33,000 cells at synthesis | 35,138 logic cells (43,677 with buffers), DISTANCE_UNITS 3 | r01, r03 |
-| setup at the slow corner, 0.3 ns uncertainty, 5% OCV | +0.067 ns after global routing (flow estimate, not sign-off) | r05 |
-| hold at the fast corner, 0.05 ns uncertainty | +0.051 ns after global routing (flow estimate) | r05 |
-| port budgets (ADC 4.0, sequencer 4.5, uplink 5.0, AXI 8.0 ns) | in the SDC; `signoff --early` passes sdc, constrained and exceptions | CI |
-| outline 1.6:1, long side south, 53% utilization | 2,998.08 x 1,867.32 um (1.6056:1), 52.5% placed | r03, check_floorplan |
-| signals on Metal1 to Metal5 | Metal2 to Metal5 routed, Metal1 in cells | r05 |
-| grid on Metal5, TopMetal1, TopMetal2 | built; static IR drop not yet measured | r05 |
-| no data-path register drives more than 16 sinks | worst 16 after the clock tree (own check) | r05 |
-| SRAM clock about 0.5 ns ahead of its registers | 0.31 to 0.43 ns at the slow corner | r05 |
-| core_clk and cfg_clk trees within 100 ps | 0.162 ns apart at slow, 0.003 ns at fast | r05 |
-| testbench coverage 90% of lines and branches | passed | `signoff --only coverage` |
-| mutants caught (26 of 30, 14 of 20 in control) | passed; one survivor (a counter's bit 12) | CI |
+| setup at the slow corner, 0.3 ns uncertainty, 5% OCV | **-0.667 ns**, 162 endpoints (sign-off, extracted) | r05 |
+| hold at the fast corner, 0.05 ns uncertainty | **-0.133 ns**, 93 endpoints; -0.218 ns at slow | r05 |
+| shift mode at 20 MHz | setup -0.212 ns (reset bound), hold as in func | r05 |
+| port budgets (ADC 4.0, sequencer 4.5, uplink 5.0, AXI 8.0 ns) | in the SDC; sdc, constrained, exceptions and port skew pass | r05 |
+| outline 1.6:1, long side south, 53% utilization | 2,998.08 x 1,867.32 um (1.6056:1); 52.5% placed, 54% routed | r03, r05 |
+| signals on Metal1 to Metal5 | Metal2 to Metal5, routing check passes | r05 |
+| grid on Metal5, TopMetal1, TopMetal2; static IR within 2% | grid check passes; 1.13% in the flow's report (sign-off IR not finished) | r05 |
+| no data-path register drives more than 16 sinks | worst 16 after routing (own check) | r05 |
+| SRAM clock about 0.5 ns ahead of its registers | 0.31 to 0.43 ns at slow after routing (own check) | r05 |
+| core_clk and cfg_clk trees within 100 ps | **0.162 ns** at slow, 0.003 ns at fast (own check) | r05 |
+| clock slew at typical, 150 ps | **242 ps** on 30 register-file clock pins | r05 |
+| equivalence, structure, crossings | pass | r05 |
+| coverage 90%, mutants 26 of 30 and 14 of 20 | pass (one survivor, bit 12 of a 16-bit counter) | r05, CI |
+| DRC and LVS | not finished in this pass | r05 |
 
 Closed: the specification, interface and review table; the full RTL; the
 testbench and reference model; the constraints for both modes; the floorplan,
-grid, scan and placement with their CI checks.
+grid, scan, placement and routing with their CI checks; function, logic and
+layout groups of the sign-off.
 
-Open (see `signoff/pending` for the figures): detailed routing, GDS and the
-whole `signoff` run with DRC, LVS, IR drop and sign-off timing; the balance of
-the two clock trees at the slow corner; the hand-off views.
+Open (see `signoff/pending` for the figures): setup and hold at sign-off, the
+shift-mode reset bound, clock slew behind the register-file clock gates, the
+SRAM output load of bank 1, the balance of the two clock trees at the slow
+corner, DRC and LVS, the sign-off IR-drop figure, a recorded whole run, and
+the check of the hand-off views (`make views`).
 
 ## Layout of the repository
 
