@@ -146,7 +146,7 @@ module jalori_rtb #(
   logic signed [15:0]       point_x;
   logic signed [15:0]       point_y;
   logic signed [15:0]       point_z;
-  logic [SLOTS-1:0]         issue_slot;
+  logic [DISTANCE_UNITS-1:0][2:0][SLOTS-1:0] issue_slot;
   logic [SLOTS-1:0]         store_slot;
   logic [7:0]               read_phase;
   logic                     sum_first;

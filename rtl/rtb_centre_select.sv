@@ -1,9 +1,10 @@
-// Target position for each distance unit in the current issue slot
+// Target position for each distance unit in the current issue slot. Every
+// unit and axis has its own copy of the slot strobes.
 module rtb_centre_select #(
   parameter int DISTANCE_UNITS = 3,
   parameter int SLOTS = (20 + DISTANCE_UNITS - 1) / DISTANCE_UNITS
 ) (
-  input  logic [SLOTS-1:0]                       issue_slot,
+  input  logic [DISTANCE_UNITS-1:0][2:0][SLOTS-1:0] issue_slot,
   input  logic [3:0][2:0][15:0]                  source_position,
   input  logic [15:0][2:0][15:0]                 centre_position,
   output logic [DISTANCE_UNITS-1:0][2:0][15:0]   centre
@@ -16,14 +17,16 @@ module rtb_centre_select #(
     for (genvar s = 0; s < SLOTS; s++) begin : slot
       localparam int INDEX = s * DISTANCE_UNITS + u;
 
-      if (INDEX < 8) begin : receive_low
-        assign candidate[s] = issue_slot[s] ? centre_position[INDEX] : '0;
-      end else if (INDEX < 12) begin : transmit
-        assign candidate[s] = issue_slot[s] ? source_position[INDEX-8] : '0;
-      end else if (INDEX < 20) begin : receive_high
-        assign candidate[s] = issue_slot[s] ? centre_position[INDEX-4] : '0;
-      end else begin : unused
-        assign candidate[s] = '0;
+      for (genvar a = 0; a < 3; a++) begin : axis
+        if (INDEX < 8) begin : receive_low
+          assign candidate[s][a] = issue_slot[u][a][s] ? centre_position[INDEX][a] : '0;
+        end else if (INDEX < 12) begin : transmit
+          assign candidate[s][a] = issue_slot[u][a][s] ? source_position[INDEX-8][a] : '0;
+        end else if (INDEX < 20) begin : receive_high
+          assign candidate[s][a] = issue_slot[u][a][s] ? centre_position[INDEX-4][a] : '0;
+        end else begin : unused
+          assign candidate[s][a] = '0;
+        end
       end
     end
 

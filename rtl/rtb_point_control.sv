@@ -21,7 +21,7 @@ module rtb_point_control #(
   output logic signed [15:0]      point_x,
   output logic signed [15:0]      point_y,
   output logic signed [15:0]      point_z,
-  output logic [SLOTS-1:0]        issue_slot,
+  output logic [DISTANCE_UNITS-1:0][2:0][SLOTS-1:0] issue_slot,
   output logic [SLOTS-1:0]        store_slot,
   output logic [7:0]              read_phase,
   output logic                    sum_first,
@@ -88,9 +88,27 @@ module rtb_point_control #(
   end
 
   // schedule taps
+  // Issue slots. Each slot selects 16 bits of every target coordinate of every
+  // unit, so the taps are copied, one copy per unit and axis, each loaded from
+  // the tap before. keep stops synthesis from merging the copies back.
+  for (genvar u = 0; u < DISTANCE_UNITS; u++) begin : g_issue_unit
+    for (genvar a = 0; a < 3; a++) begin : g_issue_axis
+      (* keep *) logic [SLOTS-1:0] copy;
+
+      (* keep *) always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+          copy <= '0;
+        end else begin
+          copy <= {in_flight[SLOTS-1:1], accept};
+        end
+      end
+
+      assign issue_slot[u][a] = copy;
+    end
+  end
+
   always_comb begin
     for (int s = 0; s < SLOTS; s++) begin
-      issue_slot[s] = in_flight[1+s];
       store_slot[s] = in_flight[STORE_OFFSET+s];
     end
     for (int j = 0; j < 8; j++) begin

@@ -42,7 +42,7 @@ logic, function, decks and project, each with its own ``--out``):
    * - logic
      - size, structure, equiv, rtl, crossings: pass
    * - layout
-     - placement, grid, antenna, routing (no router marker, open or short), macros: pass
+     - placement, grid, antenna, routing (no router marker, open or short), macros, power (83.4 mW at the typical corner), IR drop (0.10%, 1.2 mV): pass
    * - timing
      - parasitics, corners, constrained, exceptions, sdc: pass; slack, clocks, electrical: fail
    * - project
@@ -89,6 +89,5 @@ at the slow corner (0.003 ns at fast), because the chain buffers moved away
 from the cfg_clk pin when they were legalized after the balancing.
 
 Not finished in this run: DRC and LVS (still running when these records were
-written), power and IR drop from the sign-off command, and the hand-off views
-(written by ``make views`` on this database, not yet checked against the
-layout).
+written), and the hand-off views (written by ``make views`` on this database,
+not yet checked against the layout).

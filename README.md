@@ -28,9 +28,10 @@ says otherwise.
 | hold at the fast corner, 0.05 ns uncertainty | **-0.133 ns**, 93 endpoints; -0.218 ns at slow | r05 |
 | shift mode at 20 MHz | setup -0.212 ns (reset bound), hold as in func | r05 |
 | port budgets (ADC 4.0, sequencer 4.5, uplink 5.0, AXI 8.0 ns) | in the SDC; sdc, constrained, exceptions and port skew pass | r05 |
-| outline 1.6:1, long side south, 53% utilization | 2,998.08 x 1,867.32 um (1.6056:1); 52.5% placed, 54% routed | r03, r05 |
+| outline 1.6:1, long side south, 53% utilization | 2,998.08 x 1,867.32 um (1.6056:1); 52.5% placed, 54.0% routed (0.764 mm2 of cells, 2.113 mm2 of SRAM) | r03, r05 |
 | signals on Metal1 to Metal5 | Metal2 to Metal5, routing check passes | r05 |
-| grid on Metal5, TopMetal1, TopMetal2; static IR within 2% | grid check passes; 1.13% in the flow's report (sign-off IR not finished) | r05 |
+| grid on Metal5, TopMetal1, TopMetal2; static IR within 2% | grid passes; 0.10% (1.2 mV) static drop at sign-off, fed at the TopMetal2 pins | r05 |
+| power (sustained workload, typical corner) | 83.4 mW, of which 38.1 mW in the SRAMs and 16.8 mW in the clock | r05 |
 | no data-path register drives more than 16 sinks | worst 16 after routing (own check) | r05 |
 | SRAM clock about 0.5 ns ahead of its registers | 0.31 to 0.43 ns at slow after routing (own check) | r05 |
 | core_clk and cfg_clk trees within 100 ps | **0.162 ns** at slow, 0.003 ns at fast (own check) | r05 |
@@ -47,8 +48,8 @@ layout groups of the sign-off.
 Open (see `signoff/pending` for the figures): setup and hold at sign-off, the
 shift-mode reset bound, clock slew behind the register-file clock gates, the
 SRAM output load of bank 1, the balance of the two clock trees at the slow
-corner, DRC and LVS, the sign-off IR-drop figure, a recorded whole run, and
-the check of the hand-off views (`make views`).
+corner, DRC and LVS, a recorded whole run, and the check of the hand-off
+views (`make views`).
 
 ## Layout of the repository
 
