@@ -10,8 +10,7 @@ uses it four times.
 
 ![routed layout, run r05](runs/jalori_rtb_route.png)
 
-The RTL is complete at full size, frozen for the first pass, and its
-testbench passes. The block has been taken through routing and streamed to
+The RTL is complete at full size and its testbench passes. The block has been taken through routing and streamed to
 GDS (picture above, run r05) and through a first sign-off run by groups; it
 is **not signed off**: setup, hold, clock slew and two electrical limits miss
 (`signoff/pending`). Figures come from commit d96a79e, run r05, unless a line
@@ -49,7 +48,10 @@ Open (see `signoff/pending` for the figures): setup and hold at sign-off, the
 shift-mode reset bound, clock slew behind the register-file clock gates, the
 SRAM output load of bank 1, the balance of the two clock trees at the slow
 corner, DRC and LVS, a recorded whole run, and the check of the hand-off
-views (`make views`).
+views (`make views`). Commit c36c6a1 changes the RTL for the setup miss
+(issue-slot strobes copied per distance unit and axis); bench, coverage and
+mutants pass on it, and its layout run is the next one. The RTL is not yet
+frozen.
 
 ## Layout of the repository
 
