@@ -9,7 +9,7 @@ interpolated and weighted samples into one 20-bit output. The block is hardened
 once, flat, in IHP SG13G2 at 100 MHz and handed to chip integration as a macro.
 
 What is visible at the ports and registers, with every cycle offset, is in the
-interface document (``doc/interface.rst``). This document covers how the block
+Jalori-RTB interface document. This document covers how the block
 is built, how its sizes and margins follow, and how it is laid out.
 
 Names
@@ -153,7 +153,7 @@ the cycle after the last of those is stored:
 
 With three units the reads of point p use each store entry before point p + 1,
 eight cycles later, overwrites it (the tightest case is tx(3), last read in
-cycle r + 19 and rewritten in cycle r + 21), so the store is single. The plan's
+cycle r + 19 and rewritten in cycle r + 21), so the store is single. A
 double buffer is not needed and is not built.
 
 **Delays.** In read j, lane b computes D = tx(j mod 4) + rx(b + 8 (j div 4)) -
