@@ -70,3 +70,13 @@ count. Area is the standard-cell area without fill, in mm2.
      - 0
      - 0.764
      - r05_first_pass.rst
+   * - r06 CI placement of the issue-slot copies
+     - c36c6a1
+     - global placement (clean clone, ``make ci``)
+     - +0.61 (global placement)
+     -
+     -
+     -
+     -
+     - 0.686 placed
+     - this table; the layout run follows
