@@ -70,9 +70,11 @@ set_output_delay {*}$cfg_edge -min 0.0 $axi_outputs
 
 # Resets
 # With the synchronizers bypassed, core_rst_n and cfg_rst_n clear every register
-# of their domains directly. They stay asynchronous to the tester clocks, so bound
-# the wire to the same 5 ns as in functional mode.
-set_max_delay -ignore_clock_latency 5.0 -from [get_ports {core_rst_n cfg_rst_n}]
+# of their domains directly, through a tree to 5,000 reset pins and into the
+# register file's clock-gate enables. They stay asynchronous to the tester
+# clocks, so the wire is bound to 20 ns, under half of the 50 ns shift period,
+# which the tester leaves between a reset edge and the next shift edge.
+set_max_delay -ignore_clock_latency 20.0 -from [get_ports {core_rst_n cfg_rst_n}]
 # The tester releases the resets well away from any shift edge, so there is no
 # removal check to meet.
 set_false_path -hold -from [get_ports {core_rst_n cfg_rst_n}]
