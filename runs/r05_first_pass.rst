@@ -74,8 +74,9 @@ Diagnosis:
   neighbours on a chain.
 - Shift mode: the 5 ns bound on the reset ports also covers the test-mode
   bypass, where a reset port reaches the register file's clock-gate enables
-  through 5,000 reset loads. The shift constraints need a bound that fits the
-  50 ns shift clock, with its reason.
+  through 5,000 reset loads. Commit 678498e bounds them to 20 ns in the shift
+  constraints; the timing group, run again on this database with that file,
+  no longer misses setup in shift mode (every other timing item unchanged).
 - Clock slew at the typical corner: clock gates of the register file drive
   their 16 to 18 flops without a buffer.
 - SRAM output load: bank 1's read-data registers sit too far from B_DOUT

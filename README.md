@@ -25,7 +25,7 @@ says otherwise.
 | about 33,000 cells at synthesis | 35,138 logic cells (43,677 with buffers), DISTANCE_UNITS 3 | r01, r03 |
 | setup at the slow corner, 0.3 ns uncertainty, 5% OCV | **-0.667 ns**, 162 endpoints (sign-off, extracted) | r05 |
 | hold at the fast corner, 0.05 ns uncertainty | **-0.133 ns**, 93 endpoints; -0.218 ns at slow | r05 |
-| shift mode at 20 MHz | setup -0.212 ns (reset bound), hold as in func | r05 |
+| shift mode at 20 MHz | setup met with the 20 ns reset bound of commit 678498e (timing re-run on r05's database); hold as in func | r05 |
 | port budgets (ADC 4.0, sequencer 4.5, uplink 5.0, AXI 8.0 ns) | in the SDC; sdc, constrained, exceptions and port skew pass | r05 |
 | outline 1.6:1, long side south, 53% utilization | 2,998.08 x 1,867.32 um (1.6056:1); 52.5% placed, 54.0% routed (0.764 mm2 of cells, 2.113 mm2 of SRAM) | r03, r05 |
 | signals on Metal1 to Metal5 | Metal2 to Metal5, routing check passes | r05 |
@@ -44,8 +44,7 @@ testbench and reference model; the constraints for both modes; the floorplan,
 grid, scan, placement and routing with their CI checks; function, logic and
 layout groups of the sign-off.
 
-Open (see `signoff/pending` for the figures): setup and hold at sign-off, the
-shift-mode reset bound, clock slew behind the register-file clock gates, the
+Open (see `signoff/pending` for the figures): setup and hold at sign-off, clock slew behind the register-file clock gates, the
 SRAM output load of bank 1, the balance of the two clock trees at the slow
 corner, DRC and LVS, a recorded whole run, and the check of the hand-off
 views (`make views`). Commit c36c6a1 changes the RTL for the setup miss
