@@ -148,8 +148,9 @@ foreach inst [$tuning_block getInsts] {
   lassign [pin_location $clock_pin] pin_x pin_y
 
   # Take the tree net nearest to the SRAM among those whose driver arrives
-  # about 0.12 ns before the target, which is what the new buffer and its
-  # wires add at the slow corner (measured on the first placed tree).
+  # about 0.2 ns before the target, which is what the new buffer and its
+  # wires add at the slow corner (0.12 ns measured on the first placed tree
+  # left the SRAMs 0.34 to 0.46 ns ahead, and routing took more).
   set best ""
   set best_cost 1e30
   foreach candidate $core_nets {
@@ -157,7 +158,7 @@ foreach inst [$tuning_block getInsts] {
     if {$loads >= 7} continue
     lassign $location x y
     set distance [expr {(abs($x - $pin_x) + abs($y - $pin_y)) / 1000.0}]
-    set cost [expr {abs($arrival + 0.12 - $target) * 1000.0 + $distance * 0.2}]
+    set cost [expr {abs($arrival + 0.2 - $target) * 1000.0 + $distance * 0.2}]
     if {$cost < $best_cost} {
       set best_cost $cost
       set best $net
@@ -183,16 +184,26 @@ foreach inst [$tuning_block getInsts] {
 }
 
 # cfg_clk delay chain at the root
-set cfg_port_net [[$tuning_block findBTerm cfg_clk] getNet]
-lassign [[lindex [$cfg_port_net getBTerms] 0] getFirstPinLocation] found port_x port_y
-set port_location [list $port_x $port_y]
+set ::cfg_port_net [[$tuning_block findBTerm cfg_clk] getNet]
+lassign [[lindex [$::cfg_port_net getBTerms] 0] getFirstPinLocation] found port_x port_y
+set ::port_location [list $port_x $port_y]
+set cfg_port_net $::cfg_port_net
+set port_location $::port_location
 
-# Put the port's loads behind one more buffer, count times
+# Put the port's loads behind one more buffer, count times. The buffers go in
+# a row beside the port, a few sites apart, so that legalization moves them
+# little and the chain keeps the delay it was measured with.
+set ::chain_length 0
 proc lengthen_chain {port_net location count} {
   global chain_master
   for {set k 0} {$k < $count} {incr k} {
     set loads [lmap iterm [$port_net getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }]
-    lassign [new_clock_buffer $chain_master $port_net $location] buffer net
+    lassign $location x y
+    set column [expr {$::chain_length % 12}]
+    set row [expr {$::chain_length / 12}]
+    set here [list [expr {$x + 20000 + $column * 4800}] [expr {$y + ($row - 2) * 3780}]]
+    incr ::chain_length
+    lassign [new_clock_buffer $chain_master $port_net $here] buffer net
     foreach iterm $loads {
       $iterm disconnect
       $iterm connect $net

@@ -33,8 +33,13 @@ export CTS_BUF_DISTANCE = 100
 # tree; the middle sizes drive the tree's fanout of eight just as well.
 export CTS_BUF_LIST = sg13g2_buf_4 sg13g2_buf_8
 export SKIP_CTS_REPAIR_TIMING = 1
+# The SRAM clock pins leave the tree before it is built and come back on
+# buffers of their own afterwards (flow/pre_cts.tcl, flow/clock_tuning.tcl)
+export PRE_CTS_TCL = $(FLOW_DIR)/pre_cts.tcl
 export POST_CTS_TCL = $(FLOW_DIR)/post_cts.tcl
-export HOLD_SLACK_MARGIN = 0.05
+# 0.05 ns left 0.13 to 0.22 ns of hold misses after routing in the first
+# routed run; the post-route repair takes the rest
+export HOLD_SLACK_MARGIN = 0.08
 
 # Routing
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/pre_global_route.tcl
