@@ -24,7 +24,11 @@ Views
      - ``make views``
 
 The Liberty views are written from constraints without a driving cell on the
-clock pins, so the clock arcs hold only the block's own tree.
+clock pins, so the clock arcs hold only the block's own tree. Each corner's
+view and SPEF are timed on the extracted wires scaled to that corner's RC
+(maximum at slow, minimum at fast). ``make check-views`` checks that the LEF,
+both Liberty files and the netlist have the same ports, that the LEF has the
+die's size, and that the fast view's clock-to-output delays are its own.
 
 Latency and rate
 ----------------

@@ -21,7 +21,9 @@ Names
    * - item
      - name
    * - level, top module, sign-off configuration
-     - ``jalori_rtb``
+     - ``jalori_rtb``, the only level: one flat block with no hardened
+       partition inside, so its sign-off timing is already flat and there is
+       no hierarchy to time flat on top of it
    * - module prefix
      - ``rtb_``
    * - clocks (SDC names and ports)
@@ -260,6 +262,19 @@ This adds to the margin of the read path, which is the tightest in the block,
 and covers most of the SRAM inputs' hold time (up to 0.85 ns on the address and
 1.0 ns on the data at the slow corner). The cost falls on the SRAM input setup,
 which has several nanoseconds to spare.
+
+How the layout builds the trees: the SRAM clock pins are taken off ``core_clk``
+before the tree builder runs, since it would otherwise balance them as a macro
+tree of their own with delay buffers at the root of the whole tree. After the
+tree is built, each SRAM's two clock pins are hung on a buffer of their own,
+fed from the tree level that gives the 0.5 ns lead. Leaves whose registers lie
+more than 140 um from their buffer (the register-file bits, which placement
+spreads after their loads) are split behind buffers of their own, for the clock
+slew limit. ``cfg_clk`` gets a chain of buffers at its root to match
+``core_clk``'s mean insertion delay, measured again after legalization. After
+detailed routing, a scripted repair on the extracted wires (slow corner at
+maximum RC, fast at minimum) fixes the remaining slew, load, hold and setup
+misses and routes the touched nets again.
 
 Clock gates (``rtb_clock_gate`` around ``sg13g2_slgcp_1``, test enable on
 ``scan_en``) sit on the register-file write enables and on the distance units,

@@ -32,12 +32,20 @@ puts $target $text
 close $target
 read_sdc $sdc_file
 source $platform/setRC.tcl
+# Wires extracted with the flow's nominal rules and scaled to the corner's RC,
+# maximum at slow and minimum at fast, as in the post-route ECO (flow/eco.tcl)
+set rc_scale [dict create slow 1.11 fast 0.89]
+define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform/IHP_rcx_patterns.rules
+write_spef $views/nominal_$corner.spef
+exec $::env(PYTHON_EXE) $::env(JALORI_ROOT)/flow/spef_scale.py $views/nominal_$corner.spef \
+  $views/jalori_rtb_$corner.spef [dict get $rc_scale $corner] >@ stdout
+file delete $views/nominal_$corner.spef
+read_spef $views/jalori_rtb_$corner.spef
 set_propagated_clock [all_clocks]
 set_clock_latency -source 0 [all_clocks]
 
 write_timing_model -library_name jalori_rtb_$corner $views/jalori_rtb_$corner.lib
-write_spef $views/jalori_rtb_$corner.spef
 if {$corner eq "slow"} {
   write_abstract_lef -bloat_occupied_layers $views/jalori_rtb.lef
   write_verilog $views/jalori_rtb.v

@@ -7,10 +7,12 @@ CHECKS_THREADS ?= 4
 CHECKS_OPENROAD ?= openroad -exit -no_splash -threads $(CHECKS_THREADS)
 CHECKS_PYTHON ?= python3
 
+CHECKS_FINAL ?= $(CHECKS_ROOT)/build/flow/results/ihp-sg13g2/jalori_rtb/eco
 # The latest database of the flow. With none yet, the checks fail on the missing final one.
-CHECKS_STAGES := 1_synth 2_floorplan 3_3_place_gp 3_place 4_cts 5_route 6_final
-CHECKS_ODB ?= $(or $(lastword $(wildcard $(addprefix $(CHECKS_RESULTS)/,$(addsuffix .odb,$(CHECKS_STAGES))))),\
-  $(CHECKS_RESULTS)/6_final.odb)
+CHECKS_STAGES := 1_synth 2_floorplan 3_3_place_gp 3_place 4_cts 5_route
+CHECKS_ODB ?= $(or $(wildcard $(CHECKS_FINAL)/6_final.odb),\
+  $(lastword $(wildcard $(addprefix $(CHECKS_RESULTS)/,$(addsuffix .odb,$(CHECKS_STAGES))))),\
+  $(CHECKS_FINAL)/6_final.odb)
 
 FANOUT_DESIGN ?= $(CHECKS_ODB)
 CLOCK_TREE_ODB ?= $(CHECKS_ODB)
@@ -23,20 +25,27 @@ XPROP_ARGS ?=
 # The placed database has no clock tree, whatever the latest stage is
 CLOCK_TREE_BAD_ODB ?= $(CHECKS_RESULTS)/3_3_place_gp.odb
 
-.PHONY: own-checks own-checks-selftest \
+.PHONY: own-checks own-checks-selftest check-outline \
   check-fanout check-fanout-selftest \
   check-clock-tree check-clock-tree-selftest \
   check-scan check-scan-selftest \
   check-xprop check-xprop-rtl check-xprop-netlist check-xprop-selftest \
-  check-sram-resets check-sram-resets-selftest
+  check-sram-resets check-sram-resets-selftest check-views check-views-selftest
 
-own-checks: check-fanout check-clock-tree check-scan check-xprop check-sram-resets
+own-checks: check-outline check-fanout check-clock-tree check-scan check-xprop check-sram-resets check-views
 
-own-checks-selftest: check-fanout-selftest check-clock-tree-selftest check-scan-selftest \
-  check-xprop-selftest check-sram-resets-selftest
+own-checks-selftest: check-floorplan-selftest check-fanout-selftest check-clock-tree-selftest check-scan-selftest \
+  check-xprop-selftest check-sram-resets-selftest check-views-selftest
 
 # A selftest passes only when its check fails on the bad input with the expected verdict
 CHECKS_EXPECT_FAILURE = $(CHECKS_PYTHON) $(CHECKS_ROOT)/scripts/expect_failure.py
+
+# Outline, utilization, macros, ports, scan and layers of the latest database
+# (check-floorplan, in flow/flow.mk, runs the same on the placed database;
+# its self-test serves both)
+check-outline:
+	$(CHECKS_PYTHON) $(CHECKS_ROOT)/scripts/check_floorplan.py --settings $(CHECKS_ROOT)/flow/floorplan.toml \
+	  --odb $(CHECKS_ODB)
 
 # Register fanout
 check-fanout:
@@ -51,7 +60,8 @@ check-fanout-selftest:
 
 # Clock tree
 check-clock-tree:
-	CLOCK_TREE_ODB=$(CLOCK_TREE_ODB) $(CHECKS_OPENROAD) $(CHECKS_ROOT)/scripts/clock_tree_report.tcl
+	CLOCK_TREE_ODB=$(CLOCK_TREE_ODB) CLOCK_TREE_WORK=$(CHECKS_WORK)/clock_tree JALORI_ROOT=$(CHECKS_ROOT) \
+	  $(CHECKS_OPENROAD) $(CHECKS_ROOT)/scripts/clock_tree_report.tcl
 
 check-clock-tree-selftest:
 	@mkdir -p $(CHECKS_WORK)
@@ -107,3 +117,19 @@ check-sram-resets-selftest:
 	  '^FAIL sram_resets: 1 registers on SRAM inputs have a live asynchronous reset, first address_reg/RESET_B' \
 	  $(CHECKS_OPENROAD) -python $(CHECKS_ROOT)/scripts/check_sram_resets.py \
 	  $(CHECKS_ROOT)/tests/cases/sram_resets_async_clear.v --top sram_resets_async_clear
+
+# Hand-off views: ports, size and corners agree (after make views)
+VIEWS_DIR ?= $(CHECKS_ROOT)/build/flow/views
+VIEWS_DEF ?= $(CHECKS_FINAL)/6_final.def
+VIEWS_ARGS = --netlist $(VIEWS_DIR)/jalori_rtb.v --lef $(VIEWS_DIR)/jalori_rtb.lef --def $(VIEWS_DEF)
+
+check-views:
+	$(CHECKS_PYTHON) $(CHECKS_ROOT)/scripts/check_views.py $(VIEWS_ARGS) \
+	  --slow-lib $(VIEWS_DIR)/jalori_rtb_slow.lib --fast-lib $(VIEWS_DIR)/jalori_rtb_fast.lib
+
+# The slow view given as the fast one, as a session with both corners loaded writes it
+check-views-selftest:
+	@mkdir -p $(CHECKS_WORK)
+	$(CHECKS_EXPECT_FAILURE) $(CHECKS_WORK)/views_selftest.log '^FAIL views: 1 of 12 items fail' \
+	  $(CHECKS_PYTHON) $(CHECKS_ROOT)/scripts/check_views.py $(VIEWS_ARGS) \
+	  --slow-lib $(VIEWS_DIR)/jalori_rtb_slow.lib --fast-lib $(VIEWS_DIR)/jalori_rtb_slow.lib

@@ -79,11 +79,35 @@ read_sdc $sdc
 source $platform/setRC.tcl
 set_propagated_clock [all_clocks]
 unset_timing_derate
-# The platform's wire RC on placement estimates, also for a routed database, so that
-# every stage is measured alike
-estimate_parasitics -placement
-sta::worst_slack_cmd max
-puts "arrivals: late rising edge, without OCV derates, wires estimated from placement"
+# A routed database is measured on its extracted wires, scaled to each corner's
+# RC (maximum at slow, minimum at fast) as the post-route ECO times them;
+# before routing, on the platform's wire RC over placement estimates
+set routed 0
+foreach net [$block getNets] {
+  if {![$net isSpecial] && [$net getWire] ne "NULL"} { set routed 1; break }
+}
+if {$routed} {
+  set work [expr {[info exists ::env(CLOCK_TREE_WORK)] ? $::env(CLOCK_TREE_WORK) : "build/checks"}]
+  file mkdir $work
+  set rules $platform/IHP_rcx_patterns.rules
+  if {![file exists $rules]} { fail "missing $rules" }
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $rules
+  write_spef $work/clock_tree_nominal.spef
+  foreach {corner factor} {slow 1.11 fast 0.89} {
+    if {[catch {exec python3 $::env(JALORI_ROOT)/flow/spef_scale.py $work/clock_tree_nominal.spef \
+        $work/clock_tree_$corner.spef $factor} message]} {
+      fail "scaling the extracted wires failed: $message"
+    }
+    read_spef -corner $corner $work/clock_tree_$corner.spef
+  }
+  sta::worst_slack_cmd max
+  puts "arrivals: late rising edge, without OCV derates, on extracted wires (slow x1.11, fast x0.89)"
+} else {
+  estimate_parasitics -placement
+  sta::worst_slack_cmd max
+  puts "arrivals: late rising edge, without OCV derates, wires estimated from placement"
+}
 
 # Late arrival of the rising clock edge at a clock pin, in ns, for each corner
 proc arrivals {pin} {
