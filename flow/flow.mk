@@ -8,6 +8,8 @@ FLOW_IMAGE_PYTHON ?= $(or $(PYTHON_EXE),python3)
 FLOW_WORK ?= $(FLOW_ROOT)/build/flow
 FLOW_RESULTS := $(FLOW_WORK)/results/ihp-sg13g2/jalori_rtb/base
 FLOW_REPORTS := $(FLOW_WORK)/reports/ihp-sg13g2/jalori_rtb/base
+# The post-route ECO and the finishing steps write the flow variant 'eco'
+FLOW_FINAL := $(FLOW_WORK)/results/ihp-sg13g2/jalori_rtb/eco
 FLOW_STAMPS := $(FLOW_WORK)/stamps
 FLOW_DESIGN_JSON ?= $(FLOW_ROOT)/design.json
 FLOW_ORFS := $(MAKE) --no-print-directory -C $(FLOW_ROOT) -f $(FLOW_HOME)/Makefile \
@@ -21,7 +23,7 @@ FLOW_SDC := $(addprefix $(FLOW_ROOT)/constraints/,jalori_rtb_flow.sdc jalori_rtb
 FLOW_FLOORPLAN ?= $(FLOW_ROOT)/flow/floorplan.toml
 FLOW_SLOW_LIB := $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 
-.PHONY: synth floorplan place place-detail cts route gds place-image gds-image \
+.PHONY: synth floorplan place place-detail cts route eco gds place-image gds-image \
   check-floorplan check-floorplan-selftest
 
 synth:
@@ -60,7 +62,7 @@ place-detail: place
 cts: place-detail
 	$(FLOW_STAMP) $(FLOW_STAMPS)/cts \
 	  --inputs $(addprefix $(FLOW_RESULTS)/,3_place.odb 3_place.sdc) $(FLOW_LAYOUT) $(FLOW_SDC) \
-	    $(FLOW_ROOT)/flow/post_cts.tcl $(FLOW_ROOT)/flow/clock_tuning.tcl \
+	    $(addprefix $(FLOW_ROOT)/flow/,pre_cts.tcl post_cts.tcl clock_tuning.tcl clock_leaves.tcl clock_balance.tcl) \
 	  --outputs $(addprefix $(FLOW_RESULTS)/,4_cts.odb 4_cts.sdc) \
 	  -- $(FLOW_ORFS) do-cts SKIP_REPORT_METRICS=1
 
@@ -71,11 +73,20 @@ route: cts
 	  --outputs $(addprefix $(FLOW_RESULTS)/,5_route.odb 5_route.sdc) \
 	  -- $(FLOW_ORFS) do-route SKIP_REPORT_METRICS=1
 
-gds: route
+# Post-route repair of slew, load, hold and setup on the extracted wires,
+# routed again incrementally (flow/eco.tcl)
+eco: route
+	$(FLOW_STAMP) $(FLOW_STAMPS)/eco \
+	  --inputs $(addprefix $(FLOW_RESULTS)/,5_route.odb 5_route.sdc) $(FLOW_LAYOUT) $(FLOW_ROOT)/flow/eco.tcl \
+	  --outputs $(addprefix $(FLOW_FINAL)/,5_route.odb 5_route.sdc) \
+	  -- $(FLOW_ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(FLOW_ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco \
+	    JALORI_BASE_RESULTS=$(FLOW_RESULTS)
+
+gds: eco
 	$(FLOW_STAMP) $(FLOW_STAMPS)/gds \
-	  --inputs $(addprefix $(FLOW_RESULTS)/,5_route.odb 5_route.sdc) $(FLOW_LAYOUT) \
-	  --outputs $(addprefix $(FLOW_RESULTS)/,6_final.odb 6_final.gds) \
-	  -- $(FLOW_ORFS) do-finish do-gds SKIP_REPORT_METRICS=1
+	  --inputs $(addprefix $(FLOW_FINAL)/,5_route.odb 5_route.sdc) $(FLOW_LAYOUT) \
+	  --outputs $(addprefix $(FLOW_FINAL)/,6_final.odb 6_final.gds) \
+	  -- $(FLOW_ORFS) FLOW_VARIANT=eco do-finish do-gds SKIP_REPORT_METRICS=1
 
 place-image:
 	$(FLOW_ORFS) 3_3_place_gp.odb.def
@@ -107,13 +118,13 @@ FLOW_VIEWS := $(FLOW_WORK)/views
 .PHONY: views
 views: gds
 	for corner in slow fast; do \
-	  JALORI_CORNER=$$corner JALORI_RESULTS=$(FLOW_RESULTS) JALORI_VIEWS_DIR=$(FLOW_VIEWS) \
-	  JALORI_ROOT=$(FLOW_ROOT) FLOW_HOME=$(FLOW_HOME) \
+	  JALORI_CORNER=$$corner JALORI_RESULTS=$(FLOW_FINAL) JALORI_VIEWS_DIR=$(FLOW_VIEWS) \
+	  JALORI_ROOT=$(FLOW_ROOT) FLOW_HOME=$(FLOW_HOME) PYTHON_EXE=$(FLOW_PYTHON) \
 	  openroad -exit -no_init -threads 1 $(FLOW_ROOT)/flow/views.tcl > $(FLOW_VIEWS)_$$corner.log 2>&1 \
 	    || { tail -20 $(FLOW_VIEWS)_$$corner.log; exit 1; }; \
 	done
-	cp $(FLOW_RESULTS)/6_final.gds $(FLOW_VIEWS)/jalori_rtb.gds
+	cp $(FLOW_FINAL)/6_final.gds $(FLOW_VIEWS)/jalori_rtb.gds
 
 gds-image:
-	$(FLOW_IMAGE_PYTHON) $(FLOW_ROOT)/flow/gds_image.py --gds $(FLOW_RESULTS)/6_final.gds \
+	$(FLOW_IMAGE_PYTHON) $(FLOW_ROOT)/flow/gds_image.py --gds $(FLOW_FINAL)/6_final.gds \
 	  --layers $(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.lyp --png $(FLOW_WORK)/route.png

@@ -9,10 +9,15 @@ patience = 4
 # every other core_clk rising edge
 related_clocks = [["core_clk", "cfg_clk"]]
 
+# The finished layout is the flow variant 'eco' (the post-route repair,
+# flow/eco.tcl); -D variant=base judges the routed layout before it
+[vars]
+variant = "eco"
+
 [files]
 synth = "build/flow/results/ihp-sg13g2/jalori_rtb/base/1_2_yosys.v"
-odb = "build/flow/results/ihp-sg13g2/jalori_rtb/base/6_final.odb"
-gds = "build/flow/results/ihp-sg13g2/jalori_rtb/base/6_final.gds"
+odb = "build/flow/results/ihp-sg13g2/jalori_rtb/$variant/6_final.odb"
+gds = "build/flow/results/ihp-sg13g2/jalori_rtb/$variant/6_final.gds"
 
 [[mode]]
 name = "func"

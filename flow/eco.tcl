@@ -1,0 +1,274 @@
+# Post-route ECO of jalori_rtb, a scripted stage after detailed routing.
+#
+# Reads the routed database of the base flow (with fill), extracts its wires,
+# and repairs what the estimates before routing missed: slew and load limits
+# (SRAM read-data pins), hold (SRAM address pins, scan-in paths) and setup.
+# Cells that were there before stay where they are; new and resized cells are
+# legalized around them, and the block is routed again in detail along its
+# global routes, which are updated incrementally. The result is written as 5_route.odb of the
+# flow variant 'eco', which the finishing steps and sign-off read.
+#
+# Run through the flow's 'run' target with FLOW_VARIANT=eco, so RESULTS_DIR is
+# the variant's folder; JALORI_BASE_RESULTS names the routed base results.
+
+source $::env(SCRIPTS_DIR)/load.tcl
+source_env_var_if_exists PLATFORM_TCL
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+set base $::env(JALORI_BASE_RESULTS)
+read_db $base/5_route.odb
+read_sdc $base/5_route.sdc
+source $::env(PLATFORM_DIR)/setRC.tcl
+set_propagated_clock [all_clocks]
+if {[env_var_exists_and_non_empty DONT_USE_CELLS]} {
+  set_dont_use $::env(DONT_USE_CELLS)
+}
+set block [ord::get_db_block]
+
+# Wires extracted with the flow's nominal rules, then scaled for each corner
+# as sign-off times them: maximum RC at the slow corner, minimum at the fast
+set rc_scale [dict create slow 1.11 fast 0.89]
+proc extract {name} {
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  set spef $::env(RESULTS_DIR)/eco_$name.spef
+  write_spef $spef
+  dict for {corner factor} $::rc_scale {
+    set scaled $::env(RESULTS_DIR)/eco_${name}_$corner.spef
+    exec $::env(PYTHON_EXE) $::env(JALORI_ROOT)/flow/spef_scale.py $spef $scaled $factor >@ stdout
+    read_spef -corner $corner $scaled
+  }
+}
+
+proc summary {label} {
+  set setup [expr {[sta::worst_slack_cmd max] * 1e9}]
+  set hold [expr {[sta::worst_slack_cmd min] * 1e9}]
+  puts [format "ECO %s: worst setup %.3f ns, worst hold %.3f ns (both corners)" $label $setup $hold]
+  puts "ECO $label: max slew violations [sta::max_slew_violation_count], max capacitance violations [sta::max_capacitance_violation_count]"
+  report_tns -digits 3
+}
+
+# Pins, masters and places of every net, to find the nets the repair touched
+proc net_signatures {} {
+  set found [dict create]
+  foreach net [[ord::get_db_block] getNets] {
+    set special [$net isSpecial]
+    if {$special} continue
+    set pins {}
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      lappend pins "[$inst getName]/[[$iterm getMTerm] getName]/[[$inst getMaster] getName]/[$inst getLocation]/[$inst getOrient]"
+    }
+    foreach bterm [$net getBTerms] {
+      lappend pins "port/[$bterm getName]"
+    }
+    dict set found [$net getName] [lsort $pins]
+  }
+  return $found
+}
+
+# 1. Extract the routed wires and report the starting point
+extract before
+summary before
+report_check_types -max_slew -max_capacitance -violators -digits 3
+
+# What the block holds before any change, and the incremental router
+# watching from here on
+set before_nets [net_signatures]
+set before_insts [dict create]
+foreach inst [$block getInsts] {
+  dict set before_insts [$inst getName] [[$inst getMaster] getName]
+}
+global_route -start_incremental
+
+# 2. The two trees again, on the extracted wires: the flow matched cfg_clk's
+# mean register arrival to core_clk's on placement estimates, and the routed
+# wires move them apart (0.28 ns at the slow corner in run r05). Chain buffers
+# at cfg_clk's root (clock_tuning_buffer_*, flow/clock_tuning.tcl) are taken
+# out or added one at a time until the slow corner is within tolerance.
+proc corner_arrival {pin corner} {
+  set vertex [lindex [$pin vertices] 0]
+  set paths [$vertex path_iterator rise max]
+  set found ""
+  while {[$paths has_next]} {
+    set path [$paths next]
+    if {[regexp "^\\d+ $corner " [$path tag]]} {
+      set found [expr {[$path arrival] * 1e9}]
+    }
+  }
+  $paths finish
+  if {$found eq ""} {
+    utl::error FLW 950 "No $corner clock arrival at [get_full_name $pin]"
+  }
+  return $found
+}
+
+proc tree_means {corner} {
+  sta::worst_slack_cmd max
+  set result {}
+  foreach clock {core_clk cfg_clk} {
+    set total 0.0
+    set count 0
+    foreach pin [all_registers -clock $clock -clock_pins] {
+      if {![regexp {^sg13g2_s?df} [get_property [get_cells -of_objects $pin] ref_name]]} continue
+      set total [expr {$total + [corner_arrival $pin $corner]}]
+      incr count
+    }
+    lappend result [expr {$total / $count}]
+  }
+  return [expr {[lindex $result 0] - [lindex $result 1]}]
+}
+
+set cfg_port_net [[$block findBTerm cfg_clk] getNet]
+proc chain_head {} {
+  foreach iterm [$::cfg_port_net getITerms] {
+    if {[$iterm isInputSignal] && [string match clock_tuning_buffer_* [[$iterm getInst] getName]]} {
+      return [$iterm getInst]
+    }
+  }
+  return ""
+}
+
+proc chain_shorten {} {
+  set head [chain_head]
+  if {$head eq ""} { utl::error FLW 951 "No chain buffer left on cfg_clk" }
+  set net [[$head findITerm X] getNet]
+  set loads [lmap iterm [$net getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }]
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $::cfg_port_net
+  }
+  odb::dbInst_destroy $head
+  odb::dbNet_destroy $net
+}
+
+set eco_chain_count 0
+proc chain_lengthen {} {
+  set head [chain_head]
+  if {$head eq ""} { utl::error FLW 952 "No chain buffer on cfg_clk to copy" }
+  incr ::eco_chain_count
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster sg13g2_buf_2]
+  # Named like the flow's chain, so that a later step finds it as the head
+  set inst [odb::dbInst_create $block $master clock_tuning_buffer_eco_$::eco_chain_count]
+  set net [odb::dbNet_create $block eco_chain_net_$::eco_chain_count]
+  $net setSigType CLOCK
+  set loads [lmap iterm [$::cfg_port_net getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }]
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $net
+  }
+  [$inst findITerm A] connect $::cfg_port_net
+  [$inst findITerm X] connect $net
+  # Beside the present head; legalized with the repairs' cells below
+  lassign [$head getLocation] x y
+  $inst setLocation [expr {$x + 4800}] $y
+  $inst setPlacementStatus PLACED
+}
+
+set balance_tolerance 0.05
+set difference [tree_means slow]
+puts [format "ECO trees: core_clk - cfg_clk mean insertion %.3f ns at slow, %.3f ns at fast" \
+  $difference [tree_means fast]]
+set steps 0
+while {abs($difference) > $balance_tolerance && $steps < 8} {
+  if {$difference < 0} { chain_shorten } else { chain_lengthen }
+  incr steps
+  set previous $difference
+  set difference [tree_means slow]
+  puts [format "ECO trees: after step %d, %.3f ns at slow" $steps $difference]
+  if {$previous * $difference < 0 && abs($difference) > abs($previous)} {
+    if {$difference < 0} { chain_shorten } else { chain_lengthen }
+    set difference [tree_means slow]
+    break
+  }
+}
+puts [format "ECO trees: %d chain steps, core_clk - cfg_clk %.3f ns at slow, %.3f ns at fast" \
+  $steps $difference [tree_means fast]]
+
+# A trial of the steps above alone stops here and writes nothing
+if {[info exists ::env(JALORI_ECO_TRIAL)] && $::env(JALORI_ECO_TRIAL) eq "trees"} {
+  puts "ECO trial: stopped after the tree balance"
+  exit
+}
+
+# 3. Repairs, with fill taken out
+remove_fillers
+repair_design -slew_margin 10 -cap_margin 10
+repair_timing -setup -setup_margin 0.02 -repair_tns 100 -max_passes 200
+repair_timing -hold -hold_margin 0.06 -allow_setup_violations -max_buffer_percent 5
+
+# 4. Legalize the new and resized cells only: the others are locked meanwhile
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[$inst getPlacementStatus] ne "PLACED"} continue
+  if {[dict exists $before_insts $name] && [dict get $before_insts $name] eq [[$inst getMaster] getName]} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+set_placement_padding -global -left 0 -right 0
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+# 5. Routing again. The detailed router does not take this block's routed
+# wires back as they are: on the first trials of this stage it could not read
+# its own diagonal pin-access segments at the SRAM pins and ports (DRT-1010),
+# and with the wires of only the touched nets removed it reported 435,753
+# violations after its first pass. So every signal wire is removed and routed
+# again along the global routes, which the incremental router keeps.
+set after_nets [net_signatures]
+set changed 0
+set removed 0
+foreach net [$block getNets] {
+  if {[$net isSpecial]} continue
+  set name [$net getName]
+  if {!([dict exists $before_nets $name] && [dict get $before_nets $name] eq [dict get $after_nets $name])} {
+    incr changed
+  }
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+    incr removed
+  }
+}
+puts "ECO: $changed nets changed by the repairs; $removed signal wires removed to route again"
+global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
+
+# The flow's own detailed-routing arguments and antenna rounds
+set route_args [list -output_drc $::env(REPORTS_DIR)/5_route_drc_eco.rpt -verbose 1]
+append_env_var route_args dbProcessNode -db_process_node 1
+append_env_var route_args OR_SEED -or_seed 1
+append_env_var route_args OR_K -or_k 1
+append_env_var route_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
+append_env_var route_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
+append_env_var route_args DISABLE_VIA_GEN -disable_via_gen 0
+append_env_var route_args REPAIR_PDN_VIA_LAYER -repair_pdn_vias 1
+append_env_var route_args DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
+detailed_route {*}$route_args
+set antenna_rounds 0
+set antenna_limit [expr {[env_var_exists_and_non_empty MAX_REPAIR_ANTENNAS_ITER_DRT] ? $::env(MAX_REPAIR_ANTENNAS_ITER_DRT) : 3}]
+while {[check_antennas] && $antenna_rounds < $antenna_limit} {
+  repair_antennas
+  detailed_route {*}$route_args
+  incr antenna_rounds
+}
+check_antennas -report_file $::env(REPORTS_DIR)/drt_antennas_eco.log
+if {![design_is_routed]} {
+  error "ECO: the design has unrouted nets"
+}
+
+# 6. Fill again, connect the supplies of new cells, and measure once more
+filler_placement $::env(FILL_CELLS)
+check_placement
+global_connect
+extract after
+summary after
+report_check_types -max_slew -max_capacitance -violators -digits 3
+report_design_area
+
+orfs_write_db $::env(RESULTS_DIR)/5_route.odb
+orfs_write_sdc $::env(RESULTS_DIR)/5_route.sdc
