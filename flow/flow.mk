@@ -8,8 +8,10 @@ FLOW_IMAGE_PYTHON ?= $(or $(PYTHON_EXE),python3)
 FLOW_WORK ?= $(FLOW_ROOT)/build/flow
 FLOW_RESULTS := $(FLOW_WORK)/results/ihp-sg13g2/jalori_rtb/base
 FLOW_REPORTS := $(FLOW_WORK)/reports/ihp-sg13g2/jalori_rtb/base
-# The post-route ECO and the finishing steps write the flow variant 'eco'
-FLOW_FINAL := $(FLOW_WORK)/results/ihp-sg13g2/jalori_rtb/eco
+# The post-route ECO writes the flow variant 'eco' (make eco-gds); the block
+# is finished and streamed from the routed base variant (make gds)
+FLOW_ECO := $(FLOW_WORK)/results/ihp-sg13g2/jalori_rtb/eco
+FLOW_FINAL := $(FLOW_RESULTS)
 FLOW_STAMPS := $(FLOW_WORK)/stamps
 FLOW_DESIGN_JSON ?= $(FLOW_ROOT)/design.json
 FLOW_ORFS := $(MAKE) --no-print-directory -C $(FLOW_ROOT) -f $(FLOW_HOME)/Makefile \
@@ -23,7 +25,7 @@ FLOW_SDC := $(addprefix $(FLOW_ROOT)/constraints/,jalori_rtb_flow.sdc jalori_rtb
 FLOW_FLOORPLAN ?= $(FLOW_ROOT)/flow/floorplan.toml
 FLOW_SLOW_LIB := $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 
-.PHONY: synth floorplan place place-detail cts route eco gds place-image gds-image \
+.PHONY: synth floorplan place place-detail cts route eco eco-gds gds place-image gds-image \
   check-floorplan check-floorplan-selftest
 
 synth:
@@ -73,19 +75,27 @@ route: cts
 	  --outputs $(addprefix $(FLOW_RESULTS)/,5_route.odb 5_route.sdc) \
 	  -- $(FLOW_ORFS) do-route SKIP_REPORT_METRICS=1
 
-# Post-route repair of slew, load, hold and setup on the extracted wires,
-# routed again incrementally (flow/eco.tcl)
+gds: route
+	$(FLOW_STAMP) $(FLOW_STAMPS)/gds \
+	  --inputs $(addprefix $(FLOW_RESULTS)/,5_route.odb 5_route.sdc) $(FLOW_LAYOUT) \
+	  --outputs $(addprefix $(FLOW_RESULTS)/,6_final.odb 6_final.gds) \
+	  -- $(FLOW_ORFS) do-finish do-gds SKIP_REPORT_METRICS=1
+
+# Post-route repair of slew, load, hold and setup on the extracted wires, then
+# routed again (flow/eco.tcl). Not in the main chain yet: its first run (r07)
+# closed hold but left setup and slew worse than before it, since the repair
+# times its new nets without wires (runs/r07_tree_and_eco.rst).
 eco: route
 	$(FLOW_STAMP) $(FLOW_STAMPS)/eco \
 	  --inputs $(addprefix $(FLOW_RESULTS)/,5_route.odb 5_route.sdc) $(FLOW_LAYOUT) $(FLOW_ROOT)/flow/eco.tcl \
-	  --outputs $(addprefix $(FLOW_FINAL)/,5_route.odb 5_route.sdc) \
+	  --outputs $(addprefix $(FLOW_ECO)/,5_route.odb 5_route.sdc) \
 	  -- $(FLOW_ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(FLOW_ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco \
 	    JALORI_BASE_RESULTS=$(FLOW_RESULTS)
 
-gds: eco
-	$(FLOW_STAMP) $(FLOW_STAMPS)/gds \
-	  --inputs $(addprefix $(FLOW_FINAL)/,5_route.odb 5_route.sdc) $(FLOW_LAYOUT) \
-	  --outputs $(addprefix $(FLOW_FINAL)/,6_final.odb 6_final.gds) \
+eco-gds: eco
+	$(FLOW_STAMP) $(FLOW_STAMPS)/eco-gds \
+	  --inputs $(addprefix $(FLOW_ECO)/,5_route.odb 5_route.sdc) $(FLOW_LAYOUT) \
+	  --outputs $(addprefix $(FLOW_ECO)/,6_final.odb 6_final.gds) \
 	  -- $(FLOW_ORFS) FLOW_VARIANT=eco do-finish do-gds SKIP_REPORT_METRICS=1
 
 place-image:
