@@ -44,6 +44,29 @@ foreach net [$block getNets] {
   }
   if {[llength $far] == 0} continue
   incr split_nets
+  # The near sinks go behind a buffer of their own as well, so that the leaf
+  # net, which now runs out to the far groups, reaches no register's clock pin
+  # (run r07: a flop left on such a net saw 306 ps at the typical corner)
+  set near {}
+  foreach iterm $sinks {
+    if {[lsearch -exact $far $iterm] < 0} { lappend near $iterm }
+  }
+  if {[llength $near] > 0} {
+    set sx 0
+    set sy 0
+    foreach iterm $near {
+      lassign [pin_location $iterm] x y
+      set sx [expr {$sx + $x}]
+      set sy [expr {$sy + $y}]
+    }
+    set centre [list [expr {$sx / [llength $near]}] [expr {$sy / [llength $near]}]]
+    lassign [new_clock_buffer $leaf_master $net $centre] buffer new_net
+    foreach iterm $near {
+      $iterm disconnect
+      $iterm connect $new_net
+    }
+    incr split_buffers
+  }
   while {[llength $far]} {
     set seed [lindex $far 0]
     set seed_at [pin_location $seed]

@@ -193,8 +193,12 @@ if {[info exists ::env(JALORI_ECO_TRIAL)] && $::env(JALORI_ECO_TRIAL) eq "trees"
 
 # 3. Repairs, with fill taken out
 remove_fillers
-repair_design -slew_margin 10 -cap_margin 10
-repair_timing -setup -setup_margin 0.02 -repair_tns 100 -max_passes 200
+# The repairs time the nets they create without wires (EST-0027): in run r07
+# the buffers added for slew and load left 23 slew pins behind them. Wider
+# margins and a bound on wire length, which works on placement alone, leave
+# room for the wires those nets get.
+repair_design -slew_margin 25 -cap_margin 25 -max_wire_length 300
+repair_timing -setup -setup_margin 0.05 -repair_tns 100 -max_passes 200
 repair_timing -hold -hold_margin 0.06 -allow_setup_violations -max_buffer_percent 5
 
 # 4. Legalize the new and resized cells only: the others are locked meanwhile
@@ -261,14 +265,17 @@ if {![design_is_routed]} {
   error "ECO: the design has unrouted nets"
 }
 
-# 6. Fill again, connect the supplies of new cells, and measure once more
+# 6. Fill again, connect the supplies of new cells, write the result, and
+# measure once more. The database is written before the extraction, which
+# drops the router's patches from the wires: written after it, run r07's ECO
+# layout lost them and failed sign-off's routing check (7,490 Metal2 min-area
+# faults).
 filler_placement $::env(FILL_CELLS)
 check_placement
 global_connect
+orfs_write_db $::env(RESULTS_DIR)/5_route.odb
+orfs_write_sdc $::env(RESULTS_DIR)/5_route.sdc
 extract after
 summary after
 report_check_types -max_slew -max_capacitance -violators -digits 3
 report_design_area
-
-orfs_write_db $::env(RESULTS_DIR)/5_route.odb
-orfs_write_sdc $::env(RESULTS_DIR)/5_route.sdc
