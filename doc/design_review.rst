@@ -58,9 +58,9 @@ bench run (``+test=NAME`` of the top-level testbench) or flow run that covers it
      - serious
      - The integration notes allow 100 ps between the two clock pins, and the
        constraints add 0.1 ns of setup and hold uncertainty between the clocks.
-     - sign-off timing of run r05 at the slow, typical and fast corners with
-       that uncertainty (its sdc and constrained checks pass); integration
-       notes
+     - sign-off timing of runs r05 and r07 at the slow, typical and fast
+       corners with that uncertainty (their sdc and constrained checks pass);
+       integration notes
    * - R6
      - A request during a core reset is said to be counted, but the counter is
        in reset and reads 0.
@@ -96,16 +96,19 @@ bench run (``+test=NAME`` of the top-level testbench) or flow run that covers it
      - minor
      - The specification quotes 7.50 ns and about 1.4 ns.
      - sign-off timing of run r05 at the slow corner: the worst DOUT to
-       read-data register path has +0.93 ns; bank 1's read-data registers load
-       B_DOUT with 92.7 fF (over the 64 fF limit), an open item
+       read-data register path has +0.93 ns. In run r07 bank 7's read-data
+       registers load B_DOUT with 86.2 fF (over the 64 fF limit), an open
+       item
    * - R11
      - SRAM address hold is 0.85 ns and data hold about 1.0 ns at the slow
        corner, so about 500 SRAM inputs would need hold buffers.
      - minor
      - The SRAM clock pins arrive about 0.5 ns ahead of the surrounding
        registers.
-     - ``scripts/clock_tree_report.tcl`` on run r05 (0.31 to 0.43 ns ahead at
-       the slow corner); hold at B_ADDR still misses by 0.22 ns, an open item
+     - ``scripts/clock_tree_report.tcl`` on run r07's extracted wires (0.47 to
+       0.57 ns ahead at the slow corner; r05: 0.31 to 0.43); hold at B_ADDR
+       still misses by 0.158 ns at slow on 5 endpoints, an open item that the
+       post-route ECO trial met
 
 A second reading of the plan gave three more cases, all of which held for the
 plan as written.
@@ -148,6 +151,6 @@ plan as written.
      - No register that drives an SRAM address, data or enable pin has an
        asynchronous reset; those registers are cleared synchronously from the
        synchronized reset. A core reset also clears every slot valid flag.
-     - ``scripts/check_sram_resets.py`` on run r05 (416 registers, none with a
-       live asynchronous reset); the ``resets`` run checks that the slots read
+     - ``scripts/check_sram_resets.py`` on runs r05 and r07 (416 registers,
+       none with a live asynchronous reset); the ``resets`` run checks that the slots read
        invalid after a core reset

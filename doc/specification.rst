@@ -271,10 +271,11 @@ fed from the tree level that gives the 0.5 ns lead. Leaves whose registers lie
 more than 140 um from their buffer (the register-file bits, which placement
 spreads after their loads) are split behind buffers of their own, for the clock
 slew limit. ``cfg_clk`` gets a chain of buffers at its root to match
-``core_clk``'s mean insertion delay, measured again after legalization. After
-detailed routing, a scripted repair on the extracted wires (slow corner at
-maximum RC, fast at minimum) fixes the remaining slew, load, hold and setup
-misses and routes the touched nets again.
+``core_clk``'s mean insertion delay, measured again after legalization. A
+scripted repair after detailed routing (``make eco-gds``) times the extracted
+wires at each corner's RC, moves the ``cfg_clk`` chain by whole buffers,
+repairs slew, load, hold and setup, and routes the block again; its first run
+met hold but is not yet part of the main flow (runs records, r07).
 
 Clock gates (``rtb_clock_gate`` around ``sg13g2_slgcp_1``, test enable on
 ``scan_en``) sit on the register-file write enables and on the distance units,

@@ -7,6 +7,10 @@ routing), in ns; hold is the worst hold slack at the fast corner. Overflow is
 the global router's final total; DRC is the detailed router's violation
 count. Area is the standard-cell area without fill, in mm2.
 
+``signoff.csv`` holds the main figures of the recorded sign-off run; the
+sign-off command writes it (``signoff run signoff/jalori_rtb.toml --record``),
+and its ``record`` check compares later runs with it.
+
 .. list-table::
    :header-rows: 1
 
@@ -79,4 +83,24 @@ count. Area is the standard-cell area without fill, in mm2.
      -
      -
      - 0.686 placed
-     - this table; the layout run follows
+     - this table; its layout is r07
+   * - r07 issue-slot copies, SRAM clocks off the tree, leaf split, routed (base)
+     - 69aa810
+     - GDS, whole sign-off run (recorded)
+     - -0.370 (sign-off)
+     - 11.66 (sign-off, endpoints summed)
+     - -0.071 fast, -0.158 slow (sign-off)
+     - 0
+     - 0
+     - 0.761
+     - r07_tree_and_eco.rst
+   * - r07 post-route ECO of the same layout (eco)
+     - 69aa810
+     - GDS, sign-off without DRC
+     - -0.024 (sign-off)
+     - 0.06 (sign-off, endpoints summed)
+     - +0.034 (sign-off, all corners)
+     - 0
+     - 0
+     - 0.762
+     - r07_tree_and_eco.rst
