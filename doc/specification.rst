@@ -57,7 +57,8 @@ Units
      - accepts requests, holds the point, and runs the fixed schedule
    * - ``rtb_centre_select``
      - 1
-     - picks the target of each distance unit in each issue slot
+     - picks the target of each distance unit in each issue slot; the targets
+       of slots 1 and later are selected a cycle ahead and registered
    * - ``rtb_distance_unit``
      - DISTANCE_UNITS
      - differences, squares, their sum, and ``rtb_sqrt``
@@ -158,6 +159,17 @@ eight cycles later, overwrites it (the tightest case is tx(3), last read in
 cycle r + 19 and rewritten in cycle r + 21), so the store is single. A
 double buffer is not needed and is not built.
 
+**Target select.** Each unit and axis has its own copy of the issue strobes,
+so that none drives more than 16 selects. The targets of slots 1 and later are
+selected in the cycle before their slot and registered, and the slot's
+difference starts from that register through one OR gate. Slot 0 follows the
+accepting edge directly, and a configuration write at that edge must already
+apply (interface, Requests meeting on one resource), so its target, a
+configuration register, is gated by its own strobe; the held register is zero
+in that cycle, since no strobe is high in a cycle that accepts a request. Run
+r07 had the seven-way select and the difference in one cycle and missed setup
+by 0.370 ns on that path.
+
 **Delays.** In read j, lane b computes D = tx(j mod 4) + rx(b + 8 (j div 4)) -
 zone start. The transmit distance reaches all eight adders through one
 multiplexer, each receive distance one adder, and the zone start register eight
@@ -216,7 +228,10 @@ Read j occupies each step one cycle after read j - 1.
      - register valid in cycle
    * - request register
      - 1
-   * - issue slots 0 to 6 (target select, differences)
+   * - held targets of issue slots 1 to 6 (selected one cycle ahead)
+     - 2 to 7
+   * - issue slots 0 to 6 (differences; slot 0 reads its target register
+       directly)
      - 1 to 7
    * - difference, squares, sum of squares registers (slot 0)
      - 2, 3, 4

@@ -129,6 +129,13 @@ def outline(settings, cell_area, srams):
     height = snap(height, shape["row_um"])
     width = snap(core_area / height, shape["site_um"])
 
+    # A fixed core, once a routed run has measured the areas, takes the place
+    # of the estimate; it must lie on the site and row grids
+    if "core_um" in shape:
+        width, height = shape["core_um"]
+        if snap(width, shape["site_um"]) != round(width, 3) or snap(height, shape["row_um"]) != round(height, 3):
+            raise SystemExit(f"floorplan: fixed core {width} x {height} um is off the site or row grid")
+
     row = len(settings["sram"]["north"])
     row_length = row * sram["width_um"] + (row - 1) * sram["halo_um"]
     if width < row_length:

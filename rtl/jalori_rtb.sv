@@ -211,6 +211,7 @@ module jalori_rtb #(
   rtb_centre_select #(
     .DISTANCE_UNITS (DISTANCE_UNITS)
   ) u_centre (
+    .clk             (core_clk),
     .issue_slot      (issue_slot),
     .source_position (source_position),
     .centre_position (centre_position),

@@ -51,9 +51,10 @@ module rtb_capture (
 
   logic [15:0][9:0] even_sample;
   logic [15:0][9:0] odd_sample;
-  (* keep *) logic [1:0] write_slot;
-  logic [6:0]       upper_index;
-  logic [1:0]       upper_slot;
+  // one copy for each half of the banks, 0 to 3 and 4 to 7
+  (* keep *) logic [1:0][1:0] write_slot;
+  (* keep *) logic [1:0][6:0] upper_index;
+  (* keep *) logic [1:0][1:0] upper_slot;
 
   // port registers
   always_ff @(posedge clk) begin
@@ -86,8 +87,9 @@ module rtb_capture (
   // capture state
   // We run one cycle behind the ports, so the first strobe register value
   // seen after a reset release or a restart belongs to a cycle before sync
-  // began. hold_count keeps that cycle out of the strobe-free count.
-  always_ff @(posedge clk or negedge rst_n) begin
+  // began. hold_count keeps that cycle out of the strobe-free count. keep:
+  // pointer equals the write_slot copies below and must not merge into them.
+  (* keep *) always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       state <= SYNC;
       pointer <= 2'd0;
@@ -184,22 +186,25 @@ module rtb_capture (
     end
   end
 
-  // We keep a copy of the pointer for the write addresses, so that neither
-  // drives more than 16 inputs.
-  (* keep *) always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      write_slot <= 2'd0;
-    end else if (restart) begin
-      write_slot <= restart_slot;
-    end else if (burst_end) begin
-      write_slot <= write_slot + 2'd1;
+  // We keep copies of the pointer for the write addresses, one for each half
+  // of the banks, so that no copy drives more than 16 inputs. keep stops
+  // synthesis from merging the copies.
+  for (genvar h = 0; h < 2; h++) begin : g_half
+    (* keep *) always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        write_slot[h] <= 2'd0;
+      end else if (restart) begin
+        write_slot[h] <= restart_slot;
+      end else if (burst_end) begin
+        write_slot[h] <= write_slot[h] + 2'd1;
+      end
     end
-  end
 
-  // upper channels, one cycle later
-  always_ff @(posedge clk) begin
-    upper_index <= word_index;
-    upper_slot <= write_slot;
+    // upper channels, one cycle later
+    (* keep *) always_ff @(posedge clk) begin
+      upper_index[h] <= word_index;
+      upper_slot[h] <= write_slot[h];
+    end
   end
 
   // We duplicate the registers that steer the bank writes, one set per bank
@@ -273,7 +278,7 @@ module rtb_capture (
     // these registers load zero at every edge while it is active.
     always_ff @(posedge clk) begin
       write_enable[b] <= write_now || select_upper[0];
-      write_address[b] <= select_upper[0] ? {1'b1, upper_slot, upper_index} : select_lower[0] ? {1'b0, write_slot, word_index} : 10'd0;
+      write_address[b] <= select_upper[0] ? {1'b1, upper_slot[b/4], upper_index[b/4]} : select_lower[0] ? {1'b0, write_slot[b/4], word_index} : 10'd0;
       write_data[b][9:0] <= select_upper[1] ? upper_word[9:0] : select_lower[1] ? lower_word[9:0] : 10'd0;
       write_data[b][19:10] <= select_upper[2] ? upper_word[19:10] : select_lower[2] ? lower_word[19:10] : 10'd0;
       write_data[b][29:20] <= select_upper[3] ? upper_word[29:20] : select_lower[3] ? lower_word[29:20] : 10'd0;

@@ -61,7 +61,9 @@ module rtb_point_control #(
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // keep: synthesis would otherwise merge the taps with the equal strobe copies
+  // below and load those copies with the taps' own sinks as well.
+  (* keep *) always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       in_flight <= '0;
     end else begin
@@ -88,22 +90,34 @@ module rtb_point_control #(
   end
 
   // schedule taps
-  // Issue slots. Each slot selects 16 bits of every target coordinate of every
-  // unit, so the taps are copied, one copy per unit and axis, each loaded from
-  // the tap before. keep stops synthesis from merging the copies back.
+  // Issue strobes. Each unit and axis has its own copy, each loaded from the
+  // tap before, so that no strobe register drives more than 16 selects; keep
+  // stops synthesis from merging the copies back. Bit 0 is high in issue slot
+  // 0 (cycle r + 1). Bit s >= 1 is high one cycle ahead of issue slot s, in
+  // cycle r + s, because rtb_centre_select registers the target of slot s in
+  // the cycle before it is used.
   for (genvar u = 0; u < DISTANCE_UNITS; u++) begin : g_issue_unit
     for (genvar a = 0; a < 3; a++) begin : g_issue_axis
-      (* keep *) logic [SLOTS-1:0] copy;
+      (* keep *) logic             first;
+      (* keep *) logic [SLOTS-1:1] ahead;
 
       (* keep *) always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-          copy <= '0;
+          first <= 1'b0;
         end else begin
-          copy <= {in_flight[SLOTS-1:1], accept};
+          first <= accept;
         end
       end
 
-      assign issue_slot[u][a] = copy;
+      (* keep *) always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+          ahead <= '0;
+        end else begin
+          ahead <= {in_flight[SLOTS-2:1], accept};
+        end
+      end
+
+      assign issue_slot[u][a] = {ahead, first};
     end
   end
 

@@ -116,3 +116,10 @@ reason = "the slave answers OKAY or SLVERR only, and no readable register has th
 workload = "test=workload"
 from_ns = "sustained_start_ns"
 to_ns = "sustained_end_ns"
+
+# DRC runs the kit's main rules on every run. The extra rules are left out, as
+# a release of over 10,000 cells leaves them out: on this 5.6 mm2 die two of
+# their parts ran for over three hours (run r07) and did not end within a
+# session. The run prints this on every verdict.
+[decks]
+extra_rules = false
