@@ -1951,6 +1951,15 @@ module jalori_rtb_tb;
       write_at(r, weight_address(0, 3), 32'd63);
     join
     tick(LATENCY + 2);
+    // The same for a centre that issue slot 0 uses (rx(1), the distance that
+    // unit 1 computes in the cycle after the accepting edge)
+    align_even();
+    r = cyc + 8;
+    fork
+      request_at(r, 100, 0, 600, 8'h16);
+      write_at(r, centre_address(1, 2), 32'h0000_0040);
+    join
+    tick(LATENCY + 2);
     align_even();
     r = cyc + 9;
     fork
