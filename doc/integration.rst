@@ -30,6 +30,21 @@ view and SPEF are timed on the extracted wires scaled to that corner's RC
 both Liberty files and the netlist have the same ports, that the LEF has the
 die's size, and that the fast view's clock-to-output delays are its own.
 
+Size and pins
+-------------
+
+The outline is fixed in ``flow/floorplan.toml``: a die of 3,024.48 x
+1,890.00 um (1.6:1, long side south) around a core of 2,964.00 x 1,829.52 um,
+with 30.24 um from each die edge to the core. That core holds the routed
+areas of run r07 (standard cells without fill and the eight SRAMs) at 53%
+utilization; the outline check gives each later run's figure (runs records).
+The ADC, sequencer and uplink ports are on the south edge, the AXI4-Lite port
+and ``cfg_clk`` on the west edge, and the test ports on the east edge, each
+edge in the order of ``flow/floorplan.toml``; signal pins are on Metal2 (south)
+and Metal3 (west and east). Signals are routed on Metal2 to Metal5; the grid adds
+Metal5 over the SRAMs and straps on TopMetal1 and TopMetal2. The LEF abstract
+gives the obstructions that chip routing over the block must keep to.
+
 Latency and rate
 ----------------
 

@@ -1,8 +1,9 @@
 # Post-route ECO of jalori_rtb, a scripted stage after detailed routing.
 #
 # Reads the routed database of the base flow (with fill), extracts its wires,
-# and repairs what the estimates before routing missed: slew and load limits
-# (SRAM read-data pins), hold (SRAM address pins, scan-in paths) and setup.
+# and repairs what the estimates before routing missed: the balance of the two
+# clock trees, clock slew, slew and load limits (SRAM read-data pins), hold
+# (SRAM address pins, scan-in paths) and setup.
 # Cells that were there before stay where they are; new and resized cells are
 # legalized around them, and the block is routed again in detail along its
 # global routes, which are updated incrementally. The result is written as 5_route.odb of the
@@ -191,34 +192,85 @@ if {[info exists ::env(JALORI_ECO_TRIAL)] && $::env(JALORI_ECO_TRIAL) eq "trees"
   exit
 }
 
-# 3. Repairs, with fill taken out
+# 3. Clock slew. repair_design leaves clock nets alone, so the driver of a
+# clock net on which a clock pin sees more than clock_slew_limit at the slow
+# corner (extracted wires) is swapped for the next buffer size up. Sign-off's
+# limit is 150 ps at the typical corner; on run r08's routed base layout the
+# one pin over it (157 ps there) read 0.256 ns at slow, and the next worst
+# read 0.197 ns, so 0.2 ns here takes the first and leaves the second.
+set clock_slew_limit 0.2
+set clock_buffer_sizes {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set slow_clock_drivers [dict create]
+foreach pin [concat [all_registers -clock_pins] [get_pins -quiet -hierarchical */CLK]] {
+  set slew [get_property $pin slew_max]
+  if {$slew <= $clock_slew_limit} continue
+  set net [get_nets -quiet -of_objects $pin]
+  if {$net eq ""} continue
+  foreach driver [get_pins -quiet -of_objects $net -filter "direction==output"] {
+    set cell [get_cells -of_objects $driver]
+    set name [get_full_name $cell]
+    if {![dict exists $slow_clock_drivers $name] || [dict get $slow_clock_drivers $name] < $slew} {
+      dict set slow_clock_drivers $name $slew
+    }
+  }
+}
+dict for {name slew} $slow_clock_drivers {
+  set cell [get_cells $name]
+  set master [get_property $cell ref_name]
+  set index [lsearch -exact $clock_buffer_sizes $master]
+  if {$index < 0 || $index == [llength $clock_buffer_sizes] - 1} {
+    puts [format "ECO clock slew: %s (%s) drives %.3f ns at slow and has no larger size here" $name $master $slew]
+    continue
+  }
+  set larger [lindex $clock_buffer_sizes [expr {$index + 1}]]
+  replace_cell $cell $larger
+  puts [format "ECO clock slew: %s %s -> %s (%.3f ns at slow)" $name $master $larger $slew]
+}
+
+# 4. Repairs, with fill taken out
 remove_fillers
-# The repairs time the nets they create without wires (EST-0027): in run r07
-# the buffers added for slew and load left 23 slew pins behind them. Wider
-# margins and a bound on wire length, which works on placement alone, leave
-# room for the wires those nets get.
-repair_design -slew_margin 25 -cap_margin 25 -max_wire_length 300
+# The repairs time the nets they create without wires (EST-0027), so they get
+# slew and load margins. A bound on wire length was tried in run r08's first
+# ECO and dropped: at 300 um it buffered 1,853 long nets with 3,081 buffers
+# (RSZ-0065) and took the ECO's own worst setup from -0.042 to -0.399 ns.
+repair_design -slew_margin 25 -cap_margin 25
 repair_timing -setup -setup_margin 0.05 -repair_tns 100 -max_passes 200
 repair_timing -hold -hold_margin 0.06 -allow_setup_violations -max_buffer_percent 5
 
-# 4. Legalize the new and resized cells only: the others are locked meanwhile
-set locked {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[$inst getPlacementStatus] ne "PLACED"} continue
-  if {[dict exists $before_insts $name] && [dict get $before_insts $name] eq [[$inst getMaster] getName]} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
+# 5. Legalize the new and resized cells only: the others are locked meanwhile
+proc legalize_changed {kept} {
+  set locked {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    if {[$inst getPlacementStatus] ne "PLACED"} continue
+    if {[dict exists $kept $name] && [dict get $kept $name] eq [[$inst getMaster] getName]} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
   }
+  set_placement_padding -global -left 0 -right 0
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement -verbose
 }
-set_placement_padding -global -left 0 -right 0
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
-check_placement -verbose
+legalize_changed $before_insts
 
-# 5. Routing again. The detailed router does not take this block's routed
+# 5a. The repairs put their buffers where the nets' wires ran, often inside an
+# SRAM halo, and legalization moves them out, up to 156 um in run r08's first
+# trial; there a buf_1 left beside bank 0's halo drove its A_DIN pin 0.735 ns
+# slow. The new nets are therefore estimated from placement and repaired once
+# more, with the same margins, and the cells this round changes legalized.
+set placed_insts [dict create]
+foreach inst [$block getInsts] {
+  dict set placed_insts [$inst getName] [[$inst getMaster] getName]
+}
+estimate_parasitics -placement
+repair_design -slew_margin 25 -cap_margin 25
+legalize_changed $placed_insts
+
+# 6. Routing again. The detailed router does not take this block's routed
 # wires back as they are: on the first trials of this stage it could not read
 # its own diagonal pin-access segments at the SRAM pins and ports (DRT-1010),
 # and with the wires of only the touched nets removed it reported 435,753
@@ -265,7 +317,7 @@ if {![design_is_routed]} {
   error "ECO: the design has unrouted nets"
 }
 
-# 6. Fill again, connect the supplies of new cells, write the result, and
+# 7. Fill again, connect the supplies of new cells, write the result, and
 # measure once more. The database is written before the extraction, which
 # drops the router's patches from the wires: written after it, run r07's ECO
 # layout lost them and failed sign-off's routing check (7,490 Metal2 min-area
@@ -278,4 +330,7 @@ orfs_write_sdc $::env(RESULTS_DIR)/5_route.sdc
 extract after
 summary after
 report_check_types -max_slew -max_capacitance -violators -digits 3
+# The ECO's view uses the flow's SDC, in which scan_en is free: its worst
+# endpoints, for comparison with sign-off's modes
+report_checks -path_delay max -group_path_count 5 -format end
 report_design_area

@@ -8,10 +8,11 @@ FLOW_IMAGE_PYTHON ?= $(or $(PYTHON_EXE),python3)
 FLOW_WORK ?= $(FLOW_ROOT)/build/flow
 FLOW_RESULTS := $(FLOW_WORK)/results/ihp-sg13g2/jalori_rtb/base
 FLOW_REPORTS := $(FLOW_WORK)/reports/ihp-sg13g2/jalori_rtb/base
-# The post-route ECO writes the flow variant 'eco' (make eco-gds); the block
-# is finished and streamed from the routed base variant (make gds)
+# The post-route ECO writes the flow variant 'eco', from which the block is
+# finished and streamed (make gds). make base-gds streams the routed base
+# variant as it was before the ECO, for comparison.
 FLOW_ECO := $(FLOW_WORK)/results/ihp-sg13g2/jalori_rtb/eco
-FLOW_FINAL := $(FLOW_RESULTS)
+FLOW_FINAL := $(FLOW_ECO)
 FLOW_STAMPS := $(FLOW_WORK)/stamps
 FLOW_DESIGN_JSON ?= $(FLOW_ROOT)/design.json
 FLOW_ORFS := $(MAKE) --no-print-directory -C $(FLOW_ROOT) -f $(FLOW_HOME)/Makefile \
@@ -25,7 +26,7 @@ FLOW_SDC := $(addprefix $(FLOW_ROOT)/constraints/,jalori_rtb_flow.sdc jalori_rtb
 FLOW_FLOORPLAN ?= $(FLOW_ROOT)/flow/floorplan.toml
 FLOW_SLOW_LIB := $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 
-.PHONY: synth floorplan place place-detail cts route eco eco-gds gds place-image gds-image \
+.PHONY: synth floorplan place place-detail cts route eco gds base-gds place-image gds-image \
   check-floorplan check-floorplan-selftest
 
 synth:
@@ -75,16 +76,15 @@ route: cts
 	  --outputs $(addprefix $(FLOW_RESULTS)/,5_route.odb 5_route.sdc) \
 	  -- $(FLOW_ORFS) do-route SKIP_REPORT_METRICS=1
 
-gds: route
+# The routed base variant, finished and streamed before the ECO
+base-gds: route
 	$(FLOW_STAMP) $(FLOW_STAMPS)/gds \
 	  --inputs $(addprefix $(FLOW_RESULTS)/,5_route.odb 5_route.sdc) $(FLOW_LAYOUT) \
 	  --outputs $(addprefix $(FLOW_RESULTS)/,6_final.odb 6_final.gds) \
 	  -- $(FLOW_ORFS) do-finish do-gds SKIP_REPORT_METRICS=1
 
 # Post-route repair of slew, load, hold and setup on the extracted wires, then
-# routed again (flow/eco.tcl). Not in the main chain yet: its first run (r07)
-# closed hold but left setup and slew worse than before it, since the repair
-# times its new nets without wires (runs/r07_tree_and_eco.rst).
+# routed again (flow/eco.tcl), as the flow variant 'eco'
 eco: route
 	$(FLOW_STAMP) $(FLOW_STAMPS)/eco \
 	  --inputs $(addprefix $(FLOW_RESULTS)/,5_route.odb 5_route.sdc) $(FLOW_LAYOUT) $(FLOW_ROOT)/flow/eco.tcl \
@@ -92,7 +92,8 @@ eco: route
 	  -- $(FLOW_ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(FLOW_ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco \
 	    JALORI_BASE_RESULTS=$(FLOW_RESULTS)
 
-eco-gds: eco
+# The delivered layout: the ECO's database finished and streamed
+gds: eco
 	$(FLOW_STAMP) $(FLOW_STAMPS)/eco-gds \
 	  --inputs $(addprefix $(FLOW_ECO)/,5_route.odb 5_route.sdc) $(FLOW_LAYOUT) \
 	  --outputs $(addprefix $(FLOW_ECO)/,6_final.odb 6_final.gds) \

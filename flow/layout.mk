@@ -41,6 +41,13 @@ export POST_CTS_TCL = $(FLOW_DIR)/post_cts.tcl
 # routed run; the post-route repair takes the rest
 export HOLD_SLACK_MARGIN = 0.08
 
+# Slew and load repair leaves room for the wires that routing adds: run r08's
+# routed base layout, repaired without margins, missed sign-off's limits on 4
+# SRAM A_DIN pins (0.628 ns against 0.595 at slow) and 18 long nets (361.8 fF
+# against 300 fF)
+export SLEW_MARGIN = 20
+export CAP_MARGIN = 20
+
 # Routing
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/pre_global_route.tcl
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2

@@ -7,7 +7,8 @@ CHECKS_THREADS ?= 4
 CHECKS_OPENROAD ?= openroad -exit -no_splash -threads $(CHECKS_THREADS)
 CHECKS_PYTHON ?= python3
 
-CHECKS_FINAL ?= $(CHECKS_RESULTS)
+# The delivered layout is the ECO's (flow/flow.mk)
+CHECKS_FINAL ?= $(CHECKS_ROOT)/build/flow/results/ihp-sg13g2/jalori_rtb/eco
 # The latest database of the flow. With none yet, the checks fail on the missing final one.
 CHECKS_STAGES := 1_synth 2_floorplan 3_3_place_gp 3_place 4_cts 5_route
 CHECKS_ODB ?= $(or $(wildcard $(CHECKS_FINAL)/6_final.odb),\

@@ -9,10 +9,11 @@ patience = 4
 # every other core_clk rising edge
 related_clocks = [["core_clk", "cfg_clk"]]
 
-# The finished layout is the flow's base variant; -D variant=eco judges the
-# layout after the post-route repair (make eco-gds, flow/eco.tcl)
+# The delivered layout is the flow's eco variant, after the post-route repair
+# (make gds, flow/eco.tcl); -D variant=base judges the routed layout before it
+# (make base-gds)
 [vars]
-variant = "base"
+variant = "eco"
 
 [files]
 synth = "build/flow/results/ihp-sg13g2/jalori_rtb/base/1_2_yosys.v"
