@@ -237,6 +237,74 @@ repair_design -slew_margin 25 -cap_margin 25
 repair_timing -setup -setup_margin 0.05 -repair_tns 100 -max_passes 200
 repair_timing -hold -hold_margin 0.06 -allow_setup_violations -max_buffer_percent 5
 
+# 4a. What repair_design leaves. It judges a net by its own estimate of the
+# wire, so a net that the router took the long way round keeps its miss: in
+# run r09 a nand4_1 read 2.95 ns of slew on its extracted wire (limit 2.51)
+# and kept it, and a read-data pin of bank 1 kept 66 fF (limit 64); after the
+# ECO's full re-route its neighbour read 68.7 fF at sign-off. So every net
+# that still misses a slew or load limit on the extracted wires gets a
+# sg13g2_buf_8 beside its driver, which takes all of the net's loads; and
+# every SRAM read-data net whose register lies more than sram_reach from the
+# pin gets a sg13g2_buf_4 at the pin, which legalization puts on the nearest
+# row outside the halo.
+set sram_reach 200.0
+proc pin_um {pin} {
+  lassign [[sta::sta_to_db_pin $pin] getAvgXY] ok x y
+  return [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]]
+}
+set eco_buffers 0
+proc buffer_net {net master location why} {
+  incr ::eco_buffers
+  insert_buffer -buffer_cell $master -net $net -location $location \
+    -buffer_name eco_drive_$::eco_buffers -net_name eco_drive_net_$::eco_buffers
+  puts [format "ECO drive: %s on %s at %.1f %.1f um (%s)" $master [get_full_name $net] {*}$location $why]
+}
+
+set report $::env(RESULTS_DIR)/eco_limits.rpt
+report_check_types -max_slew -max_capacitance -violators -digits 3 > $report
+set missed [dict create]
+set channel [open $report]
+while {[gets $channel line] >= 0} {
+  if {![regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+\s+\(VIOLATED\)} $line -> name]} continue
+  set pin [get_pins -quiet $name]
+  if {$pin eq ""} { utl::error FLW 953 "ECO: no pin $name in the limit report" }
+  set net [get_nets -quiet -of_objects $pin]
+  if {$net eq ""} continue
+  dict set missed [get_full_name $net] $name
+}
+close $channel
+dict for {name pin_name} $missed {
+  set net [get_nets $name]
+  if {[[sta::sta_to_db_net $net] getSigType] eq "CLOCK"} {
+    puts "ECO drive: clock net $name left to the clock-slew step ($pin_name)"
+    continue
+  }
+  set driver [get_pins -quiet -of_objects $net -filter "direction==output"]
+  if {[llength $driver] != 1} {
+    puts "ECO drive: $name has no single driver, left as it is ($pin_name)"
+    continue
+  }
+  buffer_net $net sg13g2_buf_8 [pin_um $driver] "limit missed at $pin_name"
+}
+
+set srams [get_cells -quiet -filter "ref_name == $::env(JALORI_SRAM)" *]
+foreach pin [get_pins -quiet -of_objects $srams -filter "direction==output"] {
+  # the write ports' A_DOUT pins are left open
+  if {[[sta::sta_to_db_pin $pin] getNet] eq "NULL"} continue
+  set net [get_nets -of_objects $pin]
+  if {[dict exists $missed [get_full_name $net]]} continue
+  lassign [pin_um $pin] px py
+  set farthest 0.0
+  foreach sink [get_pins -quiet -of_objects $net -filter "direction==input"] {
+    lassign [pin_um $sink] sx sy
+    set farthest [expr {max($farthest, abs($sx - $px) + abs($sy - $py))}]
+  }
+  if {$farthest > $sram_reach} {
+    buffer_net $net sg13g2_buf_4 [list $px $py] [format "read data %.0f um from the pin" $farthest]
+  }
+}
+puts "ECO drive: $eco_buffers buffers"
+
 # 5. Legalize the new and resized cells only: the others are locked meanwhile
 proc legalize_changed {kept} {
   set locked {}
