@@ -58,9 +58,9 @@ bench run (``+test=NAME`` of the top-level testbench) or flow run that covers it
      - serious
      - The integration notes allow 100 ps between the two clock pins, and the
        constraints add 0.1 ns of setup and hold uncertainty between the clocks.
-     - sign-off timing of runs r05 and r07 at the slow, typical and fast
-       corners with that uncertainty (their sdc and constrained checks pass);
-       integration notes
+     - sign-off timing of runs r05, r07 and r09 at the slow, typical and
+       fast corners with that uncertainty (their sdc and constrained checks
+       pass); integration notes
    * - R6
      - A request during a core reset is said to be counted, but the counter is
        in reset and reads 0.
@@ -96,19 +96,20 @@ bench run (``+test=NAME`` of the top-level testbench) or flow run that covers it
      - minor
      - The specification quotes 7.50 ns and about 1.4 ns.
      - sign-off timing of run r05 at the slow corner: the worst DOUT to
-       read-data register path has +0.93 ns. In run r07 bank 7's read-data
-       registers load B_DOUT with 86.2 fF (over the 64 fF limit), an open
-       item
+       read-data register path has +0.93 ns. The read-data registers load
+       B_DOUT over its 64 fF limit where they lie far from the pin (86.2 fF
+       in run r07, 68.66 fF on bank 1 in run r09), an open item that the ECO
+       of commit 00b1f52 buffers
    * - R11
      - SRAM address hold is 0.85 ns and data hold about 1.0 ns at the slow
        corner, so about 500 SRAM inputs would need hold buffers.
      - minor
      - The SRAM clock pins arrive about 0.5 ns ahead of the surrounding
        registers.
-     - ``scripts/clock_tree_report.tcl`` on run r07's extracted wires (0.47 to
-       0.57 ns ahead at the slow corner; r05: 0.31 to 0.43); hold at B_ADDR
-       still misses by 0.158 ns at slow on 5 endpoints, an open item that the
-       post-route ECO trial met
+     - ``scripts/clock_tree_report.tcl`` on run r09's extracted wires (0.35 to
+       0.55 ns ahead at the slow corner; r07: 0.47 to 0.57); hold is met at
+       every corner in run r09's sign-off (+0.036 ns), after the post-route
+       ECO's hold repair at the SRAM address pins
 
 A second reading of the plan gave three more cases, all of which held for the
 plan as written.

@@ -287,10 +287,11 @@ more than 140 um from their buffer (the register-file bits, which placement
 spreads after their loads) are split behind buffers of their own, for the clock
 slew limit. ``cfg_clk`` gets a chain of buffers at its root to match
 ``core_clk``'s mean insertion delay, measured again after legalization. A
-scripted repair after detailed routing (``make eco-gds``) times the extracted
-wires at each corner's RC, moves the ``cfg_clk`` chain by whole buffers,
-repairs slew, load, hold and setup, and routes the block again; its first run
-met hold but is not yet part of the main flow (runs records, r07).
+scripted repair after detailed routing (``flow/eco.tcl``, part of ``make
+gds``) times the extracted wires at each corner's RC, moves the ``cfg_clk``
+chain by whole buffers, gives a clock buffer whose pins see too slow a slew
+the next size up, repairs slew, load, hold and setup, and routes the block
+again (runs records, r08 and r09).
 
 Clock gates (``rtb_clock_gate`` around ``sg13g2_slgcp_1``, test enable on
 ``scan_en``) sit on the register-file write enables and on the distance units,

@@ -104,3 +104,33 @@ and its ``record`` check compares later runs with it.
      - 0
      - 0.762
      - r07_tree_and_eco.rst
+   * - r08 target select a cycle ahead, fixed outline, routed (base)
+     - e943162
+     - GDS, whole sign-off run of the base layout (not recorded)
+     - +0.884 (sign-off)
+     - 0
+     - -0.033 fast (sign-off)
+     - 0
+     - 0
+     - 0.779
+     - r08_rtl_freeze.rst
+   * - r08 ECO trial of the same layout (eco)
+     - e943162 + ECO of bf55401 without its last round
+     - GDS, sign-off timing and routing
+     - +0.911 (sign-off)
+     - 0
+     - +0.030 (sign-off)
+     - 0
+     - 0
+     -
+     - r08_rtl_freeze.rst
+   * - r09 repair margins, ECO in the main flow (delivered layout)
+     - bf55401
+     - GDS, whole sign-off run (recorded)
+     - +0.273 (sign-off)
+     - 0
+     - +0.036 (sign-off)
+     - 0
+     - 0
+     - 0.781
+     - r08_rtl_freeze.rst
