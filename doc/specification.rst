@@ -291,7 +291,7 @@ scripted repair after detailed routing (``flow/eco.tcl``, part of ``make
 gds``) times the extracted wires at each corner's RC, moves the ``cfg_clk``
 chain by whole buffers, gives a clock buffer whose pins see too slow a slew
 the next size up, repairs slew, load, hold and setup, and routes the block
-again (runs records, r08 and r09).
+again (runs records, r08 to r10).
 
 Clock gates (``rtb_clock_gate`` around ``sg13g2_slgcp_1``, test enable on
 ``scan_en``) sit on the register-file write enables and on the distance units,

@@ -134,3 +134,13 @@ and its ``record`` check compares later runs with it.
      - 0
      - 0.781
      - r08_rtl_freeze.rst
+   * - r10 ECO drive step on r09's base (delivered layout)
+     - 00b1f52
+     - GDS, whole sign-off run (recorded), SIGNOFF PASS
+     - +0.331 (sign-off)
+     - 0
+     - +0.037 (sign-off)
+     - 0
+     - 0
+     - 0.781
+     - r08_rtl_freeze.rst

@@ -1,5 +1,5 @@
-r08 and r09: the last RTL changes through layout, the ECO in the main flow, RTL freeze
-====================================================================================
+r08 to r10: the last RTL changes through layout, the ECO in the main flow, RTL freeze
+=====================================================================================
 
 Run r08 took the RTL of commit e943162 (target select a cycle ahead, strobe
 copies kept apart from the in-flight taps, write-pointer copies per half of
@@ -7,6 +7,8 @@ the banks) through the flow of that commit: the fixed outline, and the
 clock-tree steps and ECO of the earlier runs. Run r09 is the flow of commit
 bf55401 on the same RTL: slew and load margins in the flow's repairs, and the
 ECO in the main chain with a clock-slew step and a second slew and load round.
+Run r10 is the ECO of commit 00b1f52 on r09's routed base layout, which
+buffers the nets that still miss a limit; it is the delivered layout.
 Both ran with 8 threads (``NUM_CORES = 8``) on a 15-core machine, beside
 sign-off runs of 4 to 8 threads.
 
@@ -214,3 +216,81 @@ the repository): parts extra1, extra2, extra3 and extra5 found nothing (8 to
 27 minutes each); extra0 and extra4 ran 2 hours 5 minutes without ending and
 were stopped. They are left out of the configured run, as a release of this
 size leaves them out, and stay open in this record.
+
+r10: ECO with the drive step, delivered layout
+----------------------------------------------
+
+``make gds`` at 00b1f52 reran only the ECO and the finishing steps on r09's
+routed base (the other stages' inputs were unchanged), 35 minutes::
+
+    ECO drive: sg13g2_buf_8 on _33807_ at 1149.6 806.8 um (limit missed at _73924_/Y)
+    ECO drive: sg13g2_buf_8 on g_bank[1].u_bank.sram_data[22] at 554.3 536.9 um (limit missed at g_bank[1].u_bank.u_sram/B_DOUT[22])
+    ECO drive: sg13g2_buf_4 on g_bank[1].u_bank.sram_data[21] at 536.6 536.9 um (read data 258 um from the pin)
+    ...        (eight read-data nets of banks 0 and 1, 211 to 293 um)
+    ECO drive: 10 buffers
+    ECO: 318 nets changed by the repairs; 48508 signal wires removed to route again
+    ECO after: worst setup -0.056 ns, worst hold 0.036 ns (both corners)
+    ECO after: max slew violations 0, max capacitance violations 0
+
+The ECO's -0.056 ns is ``u_lane_gate.u_gate/SCE``, a ``scan_en`` path that the
+flow's SDC times at 10 ns and sign-off's modes do not (held at 0 in func,
+50 ns in shift); its next endpoint is ``u_point.point_x[4]`` at +0.32 ns.
+
+The whole sign-off run with ``signoff/pending`` emptied, ``signoff run
+signoff/jalori_rtb.toml -j 8 --record``, 22 minutes::
+
+    PASS  electrical   19 of 19 items passed
+    PASS  slack        39 of 39 items passed
+    PASS  clocks       16 of 16 items passed
+    PASS  lvs          10 of 10 items passed, 1228 s
+    PASS  drc          3 of 3 items passed, 1302 s
+            note: the kit's extra rules were not run: decks.extra_rules is false in a design of over 10,000 cells
+    N/A   record       19 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS jalori_rtb: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+    figures: ... cell_area_um2=7.8138e+05 wire_length_um=3.2064e+06 power_mw=83.816 period_ns=10 setup_slack_ns=0.33147 hold_slack_ns=0.036759
+
+From the tool's items: setup +0.331 ns at slow (``seq_valid`` to
+``u_point.point_x[4]``), hold +0.037 ns (fast corner,
+``u_delay.read_address[49]`` to ``u_delay.entry[13].value[5]``), clock slew
+135.6 ps at typical (limit 150), worst slew 0.502 ns at an SRAM A_DIN (limit
+0.595), worst load 298.1 fF (limit 300), port skew 0.265 ns on core_clk
+(limit 0.5), power 83.8 mW (38.1 in the SRAMs, 16.2 in the clock), IR drop
+0.106%, coverage 100% of lines and 99.5% of branches. An earlier run of the
+same configuration on this layout, stopped during its decks, had failed only
+on the two pending rows that nothing failed under any more.
+
+Own checks on this layout (``make own-checks`` and ``make
+own-checks-selftest``): outline 1.6003:1 and 53.4% (0.7814 mm2 of cells,
+2.1133 mm2 of SRAM); fanout 16 at most; clock trees core_clk 2.846 ns mean
+insertion and 0.636 ns skew at slow, core_clk - cfg_clk +0.023 ns at slow and
++0.019 ns at fast, SRAM clocks 0.349 to 0.554 ns ahead; scan shift through all
+eight chains (703 to 707 flops); four-state reset; SRAM-side resets (416
+registers); views (12 of 12, on the views that ``make views`` wrote from this
+layout): all pass, and every self-test rejected its bad input.
+
+A clean clone of commit 00b1f52 passed ``bash .ci/run`` (``make ci``,
+8 threads) in 8 minutes 37 seconds on this machine.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit e943162: runs r08 to r10 changed the flow only,
+and the sign-off run above passes on that RTL. From here on an RTL change
+needs a reason from a report, a review or a failing test, written in its
+commit and in its run record.
+
+Seen and left alone
+-------------------
+
+* The kit's extra DRC rules are not part of the configured run; parts extra0
+  and extra4 did not end within two hours on r08's layout.
+* The ECO re-routes every signal wire (about 25 to 40 minutes here), since the
+  router cannot read back its own pin-access wires at the SRAM pins and ports
+  (r07); each ECO round therefore moves wires that it did not repair, which
+  is why the drive step keeps a 200 um bound on read-data nets rather than
+  waiting for a miss.
+* The worst setup path (+0.331 ns) runs from the ``seq_valid`` port through
+  six ``sg13g2_buf_1`` fanout buffers of the acceptance signal; the flow
+  neither upsized them nor needed to.
+* The ECO's clock-slew step moved banks 0 and 1's clock lead from about
+  0.50 ns to 0.35 to 0.37 ns, still inside the 0.3 to 0.7 ns window.
