@@ -61,7 +61,7 @@ place-detail: place
 	  --outputs $(addprefix $(FLOW_RESULTS)/,3_place.odb 3_place.sdc) \
 	  -- $(FLOW_ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
 
-# Later stages, not tuned yet
+# Clock tree and routing (variant base)
 cts: place-detail
 	$(FLOW_STAMP) $(FLOW_STAMPS)/cts \
 	  --inputs $(addprefix $(FLOW_RESULTS)/,3_place.odb 3_place.sdc) $(FLOW_LAYOUT) $(FLOW_SDC) \
