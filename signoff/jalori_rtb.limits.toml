@@ -66,3 +66,16 @@ max = 30
 figure = "latency_spread_cycles"
 value = "bench_max_latency_cycles - bench_min_latency_cycles"
 max = 0
+
+# Outline, fixed at RTL freeze: 53% utilization at 1.6:1 gives a die of
+# 3,024.48 x 1,890.00 um (5,716,267 um2) around a core of 2,964.00 x 1,829.52 um
+[[goal]]
+figure = "die_area_um2"
+min = 5700000
+max = 5720000
+
+[[goal]]
+figure = "die_aspect_ratio"
+value = "die_width_um / die_height_um"
+min = 1.584
+max = 1.616
