@@ -38,7 +38,8 @@
       "+test=resets",
       "+test=axi",
       "+test=spacing",
-      "+test=model"
+      "+test=model",
+      "+test=discards"
     ]
   },
   "spec": "doc/interface.rst",

@@ -727,6 +727,8 @@ module jalori_rtb_tb;
   import rtb_tb_pkg::*;
 
   localparam int WATCHDOG_CYCLES = 40000;
+  localparam int DISCARD_WATCHDOG_CYCLES = 45000;
+  localparam int DISCARD_BURSTS = 4096;
   localparam int MODEL_EVENTS = 4096;
   localparam int MODEL_PULSES = 2048;
   localparam int MODEL_CONFIG = 256;
@@ -2045,6 +2047,56 @@ module jalori_rtb_tb;
     finish_run();
   endtask
 
+  // One strobe every nine cycles, the closest spacing at which each strobe
+  // starts a new burst, so every burst is discarded
+  task automatic short_bursts(int count);
+    repeat (count) begin
+      strobe(random_adc());
+      tick(8);
+    end
+  endtask
+
+  task automatic expect_discarded(int wanted);
+    logic [31:0] data;
+    read_register(REG_DISCARDED_BURSTS, data);
+    if (data !== 32'(wanted) || sb.counter[DISCARDED] != wanted)
+      bench_fail($sformatf("cycle %0d: DISCARDED_BURSTS %h, expected %h (scoreboard %0d)", cyc, data,
+                           32'(wanted), sb.counter[DISCARDED]));
+  endtask
+
+  task automatic test_discards();
+    start_run();
+    geometry_realistic();
+    expect_discarded(0);
+
+    // Counter at 4095, then carry into bit 12
+    fork
+      load_geometry();
+      short_bursts(DISCARD_BURSTS - 1);
+      repeat (15) begin
+        tick(2400);
+        read_only(REG_DISCARDED_BURSTS);
+        read_only(REG_CAPTURE_STATUS);
+      end
+    join
+    tick(12);
+    expect_discarded(DISCARD_BURSTS - 1);
+    short_bursts(1);
+    tick(12);
+    expect_discarded(DISCARD_BURSTS);
+    read_status();
+
+    // A complete event after the discards, into slot 0 again, and points that use it
+    burst(SAMPLES);
+    tick(12);
+    realistic_points(16, INTERVAL, 0);
+    tick(LATENCY);
+    read_status();
+    expect_discarded(DISCARD_BURSTS);
+    require(sb.cover_nonzero > 0, "terms of the event captured after the discards");
+    finish_run();
+  endtask
+
   // Python model vectors
 
   logic [183:0] model_events[MODEL_EVENTS];
@@ -2144,14 +2196,16 @@ module jalori_rtb_tb;
 
   initial begin
     string test;
+    int watchdog;
     #1;
+    if (!$value$plusargs("test=%s", test)) test = "workload";
+    watchdog = test == "discards" ? DISCARD_WATCHDOG_CYCLES : WATCHDOG_CYCLES;
     fork
       begin
-        #(period_ns * WATCHDOG_CYCLES);
-        bench_fail($sformatf("watchdog after %0d cycles", WATCHDOG_CYCLES));
+        #(period_ns * watchdog);
+        bench_fail($sformatf("watchdog after %0d cycles", watchdog));
       end
     join_none
-    if (!$value$plusargs("test=%s", test)) test = "workload";
     @(negedge core_clk);
     case (test)
       "workload": test_workload();
@@ -2162,6 +2216,7 @@ module jalori_rtb_tb;
       "axi": test_axi();
       "spacing": test_spacing();
       "model": test_model();
+      "discards": test_discards();
       default: bench_fail($sformatf("unknown test %s", test));
     endcase
   end
