@@ -49,7 +49,7 @@ floorplan: synth
 place: floorplan
 	$(FLOW_STAMP) $(FLOW_STAMPS)/place \
 	  --inputs $(addprefix $(FLOW_RESULTS)/,2_floorplan.odb 2_floorplan.sdc) $(FLOW_LAYOUT) \
-	    $(FLOW_ROOT)/flow/scan_stitch.tcl \
+	    $(addprefix $(FLOW_ROOT)/flow/,post_global_place.tcl read_registers.tcl scan_stitch.tcl) \
 	  --outputs $(FLOW_RESULTS)/3_3_place_gp.odb \
 	  -- $(FLOW_ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
 	$(FLOW_ORFS) run RUN_SCRIPT=$(FLOW_ROOT)/flow/check_place.tcl RUN_LOG_NAME_STEM=3_check \

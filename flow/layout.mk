@@ -23,7 +23,7 @@ export MAX_ROUTING_LAYER = Metal5
 # file and its clock gates overflowed Metal3 in global routing.
 export PLACE_DENSITY = 0.45
 export GPL_ROUTABILITY_DRIVEN = 0
-export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/post_global_place.tcl
 
 # Clock tree: Liberty's fanout limit of 8 holds on the tree too
 export CTS_CLUSTER_SIZE = 8

@@ -1,0 +1,3 @@
+# After global placement: read-data registers to their pins, then scan stitching by location
+source $::env(JALORI_ROOT)/flow/read_registers.tcl
+source $::env(JALORI_ROOT)/flow/scan_stitch.tcl
