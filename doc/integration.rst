@@ -3,8 +3,10 @@ Integration notes
 
 Jalori-RTB is delivered as one hard macro, used four times on the chip, one per
 group of 16 subarray channels. This page lists what the chip needs to place,
-clock, power and time it. Port behaviour is in the interface document, the
-internal structure in the specification.
+power, clock, time and test it. Port behaviour is in the interface document,
+the internal structure in the specification. Figures measured on a layout come
+from run r10, the sign-off of the current design, and will be replaced by the
+values of the release layout.
 
 Views
 -----
@@ -22,6 +24,8 @@ Views
      - ``make views``, each corner written in a session of its own
    * - netlist, SPEF, SDC
      - ``make views``
+   * - pin tables
+     - ``make pin-table``, from the LEF abstract
 
 The Liberty views are written from constraints without a driving cell on the
 clock pins, so the clock arcs hold only the block's own tree. Each corner's
@@ -37,20 +41,87 @@ The outline is fixed in ``flow/floorplan.toml``: a die of 3,024.48 x
 1,890.00 um (1.6:1, long side south) around a core of 2,964.00 x 1,829.52 um,
 with 30.24 um from each die edge to the core. That core holds the routed
 areas of run r07 (standard cells without fill and the eight SRAMs) at 53%
-utilization; the outline check gives each later run's figure (runs records).
-The ADC, sequencer and uplink ports are on the south edge, the AXI4-Lite port
-and ``cfg_clk`` on the west edge, and the test ports on the east edge, each
-edge in the order of ``flow/floorplan.toml``; signal pins are on Metal2 (south)
-and Metal3 (west and east). Signals are routed on Metal2 to Metal5; the grid adds
-Metal5 over the SRAMs and straps on TopMetal1 and TopMetal2. The LEF abstract
-gives the obstructions that chip routing over the block must keep to.
+utilization, and run r10 fills it to 53.4%.
 
-Latency and rate
-----------------
+.. list-table::
+   :header-rows: 1
 
-A request on the sequencer port gives ``up_valid`` exactly 27 ``core_clk``
-cycles later, the same for every point. Requests may come every 8 cycles. A
-request inside the interval is dropped and counted, with no back-pressure.
+   * - edge
+     - signal pins (r10 LEF)
+     - layer
+     - span of the pin centres
+   * - south
+     - 249: ADC bank, ``core_clk`` and ``core_rst_n``, sequencer, uplink
+     - Metal2
+     - x = 758.40 to 2,265.12 um, 5.76 to 6.24 um apart
+   * - west
+     - 108: ``cfg_clk``, ``cfg_rst_n``, AXI4-Lite
+     - Metal3
+     - y = 963.90 to 1,431.78 um, 4.20 to 4.62 um apart
+   * - east
+     - 18: ``test_mode``, ``scan_en``, ``scan_in``, ``scan_out``
+     - Metal3
+     - y = 975.24 to 1,420.86 um, 26.04 to 26.46 um apart
+   * - north
+     - none
+     -
+     -
+
+Each signal pin is 0.2 um wide along its edge and 0.8 um deep. The order of
+the pins along each edge is given in the specification (Area and floorplan).
+The Jalori-RTB pin tables list every pin with its position in that order, its
+layer, centre and width. ``make pin-table`` writes them from the LEF of ``make
+views``, and ``make check-pin-order`` holds the LEF to the specification's
+order.
+
+The LEF abstract blocks Metal1 to Metal5 over the whole outline, since the
+block routes its signals there. TopMetal1 and TopMetal2 are given as drawn.
+TopMetal2 holds only the supply pins, and TopMetal1 holds one obstruction for
+each vertical grid strap (2.2 um wide, 75.6 um pitch for each net), so chip
+routing can use both layers over the block between the straps. ``write_abstract_lef -bloat_occupied_layers``
+alone would block every layer that carries a shape, so ``flow/views.tcl``
+writes the TopMetal1 straps in its place.
+
+Power
+-----
+
+The supply pins are the horizontal TopMetal2 straps of ``VDD`` and ``VSS``,
+which run across the whole width of the block and are joined by the chip grid.
+The grid draws them 2.2 um wide at a pitch of 75.6 um for each net, with VDD
+and VSS alternating 37.8 um apart. Under them lie vertical TopMetal1 straps of
+the same width and pitch, Metal5 straps over the SRAMs and the Metal1 rails.
+
+.. list-table::
+   :header-rows: 1
+
+   * - net
+     - TopMetal2 straps (r10 LEF)
+     - strap centres
+     - TopMetal1 pin shapes (r10 LEF)
+   * - ``VDD``
+     - 24
+     - y = 81.64 to 1,820.44 um
+     - 78, at x = 81.64 to 2,954.44 um
+   * - ``VSS``
+     - 25
+     - y = 43.84 to 1,858.24 um
+     - 80, at x = 43.84 to 2,992.24 um
+
+The TopMetal1 pin shapes are the ends of the vertical straps, 2.2 x 1.64 um,
+at the north and south edges.
+
+The static drop may reach 2% of the supply on each rail, and the chip grid's
+drop counts against the same 2% (specification, Power grid). Run r10 measured
+the block's own drop at sign-off, fed ideally at its TopMetal2 pin shapes:
+0.106% (1.27 mV) on VDD and 0.085% (1.02 mV) on VSS at the typical corner.
+That leaves 1.89% on VDD and 1.91% on VSS for the chip grid up to the block's
+pins.
+
+At the sustained workload of the testbench, with requests at the full rate,
+the block draws 83.8 mW at the typical corner (run r10), of which 38.1 mW is in
+the eight SRAMs and 16.2 mW in the clock trees. The activity comes from a
+simulation without cell delays, so glitch power is left out. Four instances
+draw about 335 mW.
 
 Clocks
 ------
@@ -61,26 +132,208 @@ edge. The block times the two clocks as synchronous and allows 100 ps between
 their pins at the block boundary, in either direction and at every corner, for
 setup and for hold. The chip's clock tree must keep the two pins within that.
 
+Inside the block the two trees are balanced to the same mean insertion delay.
+The clock-tree check measures the delay from each clock pin to the clock pins
+of its registers on the extracted wires, without OCV derates, and the Liberty
+views carry clock-tree arcs for the chip's timing (rising edge, shortest and
+longest). Both come from run r10 below and will be replaced by the release
+layout's values.
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - corner
+     - registers, mean (ns)
+     - registers, min to max (ns)
+     - Liberty arcs, min to max (ns)
+   * - ``core_clk``
+     - slow
+     - 2.846
+     - 2.549 to 3.185
+     - 1.895 to 2.755
+   * - ``core_clk``
+     - fast
+     - 1.158
+     - 1.033 to 1.309
+     - 0.800 to 1.172
+   * - ``cfg_clk``
+     - slow
+     - 2.823
+     - 2.566 to 3.066
+     - 2.523 to 3.022
+   * - ``cfg_clk``
+     - fast
+     - 1.138
+     - 1.023 to 1.246
+     - 1.009 to 1.232
+
+The means are 0.023 ns apart at slow and 0.019 ns at fast, well inside the
+100 ps that the specification allows between the two trees. Note that the
+Liberty arcs are not the register span, since the longest ``core_clk`` arc at
+slow is 2.755 ns against 3.185 ns at the latest register. In the same run the
+SRAM clock pins led the registers around them by 0.35 to 0.55 ns at slow. The
+r10 Liberty gives the clock pins a load of 0.130 pF (``core_clk``) and
+0.008 pF (``cfg_clk``) at slow.
+
 Resets
 ------
 
-Both resets are active low and asynchronous. They are released through
-synchronizers inside the block. A port without back-pressure (ADC bank,
-sequencer) must wait four edges of its clock after a reset's release, since a
-release that misses setup costs one edge.
+Both resets are active low, asserted asynchronously and released through
+synchronizers inside the block, and either may be asserted alone. What each
+reset does on its own, and how many edges the ADC bank and the sequencer must
+wait after a release, are given in the interface document, section Resets.
 
-Power
------
+Latency and rate
+----------------
 
-The supply pins are the horizontal TopMetal2 straps of ``VDD`` and ``VSS``, to
-be joined by the chip grid. The block's static drop is kept within its share of
-the 2% per rail limit; the chip grid's own drop comes on top, since the two
-add.
+The latency is 27 ``core_clk`` cycles from the edge that accepts ``seq_valid``
+to the edge that presents ``up_valid``, the same for every point. There is no
+back-pressure. The shortest spacing of requests and the rule for a request that
+comes too early are given in the interface document, section Points.
+
+The gate-level simulations of sign-off's ``gatesim`` check show this cycle for
+cycle on both netlists. In run r10 (``signoff run signoff/jalori_rtb.toml -j 8
+--record`` on the r10 layout) it passed 16 of 16 items:
+
+.. list-table::
+   :header-rows: 1
+
+   * - netlist
+     - bench runs
+     - register start values
+     - r10
+   * - synthesized (``1_2_yosys.v`` of synthesis)
+     - the testbench's eight runs: workload, random, boundaries, capture,
+       resets, axi, spacing, model
+     - random from seeds 1, 2 and 3, and all ones
+     - 8 of 8 items
+   * - routed (written from the final database of the ECO variant)
+     - the same eight
+     - the same four
+     - 8 of 8 items
+
+Each netlist is flattened and compiled with Verilator without cell delays, and
+every run is made four times, once for each set of start values, 64
+simulations in all. In each the testbench compares ``up_valid``, ``up_tag``,
+``up_sample`` and the AXI4-Lite outputs with its expected values on every
+cycle, fails on any latency other than 27 cycles and ends with ``BENCH PASS``.
+Every r10 simulation printed ``FIGURE latency_cycles 27``. The workload run,
+for example, accepted 400 points and checked 7,467 cycles on each netlist.
+
+Timing corners
+--------------
+
+The targets are set at the slow corner, with hold also at the fast corner
+(specification, Timing budgets, which also gives the port budgets the chip
+must meet). Sign-off in run r10 timed three corners in both modes and passed
+at each:
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - wire RC
+     - signed off in r10
+     - worst setup and hold, func (ns)
+     - hand-off Liberty
+   * - slow, 1.08 V, 125 C
+     - maximum
+     - timing in func and shift, slew, load and fanout, port skew
+     - +0.331, +0.112
+     - slow view
+   * - typical, 1.20 V, 25 C
+     - nominal
+     - timing in func and shift, slew, load and fanout, port skew, clock
+       slew (135.6 ps, limit 150 ps), power, IR drop
+     - +2.329, +0.093
+     - none
+   * - fast, 1.32 V, -40 C
+     - minimum
+     - timing in func and shift, slew, load and fanout, port skew
+     - +3.433, +0.037
+     - fast view
+
+The typical corner is timed at sign-off but has no Liberty view in the
+hand-off, so the chip can time the block at slow and fast only.
 
 Test
 ----
 
-In scan shift both clocks run at 20 MHz from the tester, with ``test_mode`` and
-``scan_en`` at 1. Chains 0 to 5 are on ``core_clk`` and 6 and 7 on ``cfg_clk``.
-``test_mode`` also bypasses the reset synchronizers, so the tester controls the
-resets directly.
+The block has two modes, and sign-off times both:
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - ``test_mode``
+     - ``scan_en``
+     - clocks
+   * - ``func``
+     - 0
+     - 0
+     - ``core_clk`` 10 ns, ``cfg_clk`` 20 ns
+   * - ``shift``
+     - 1
+     - 1
+     - both 50 ns (20 MHz), from the tester
+
+``scan_en`` selects the scan input of every flop and opens every clock gate.
+``test_mode`` bypasses the reset synchronizers, so the tester drives the
+resets directly, and it must leave half a shift period between a reset edge
+and the next shift edge. The tester gets 20 ns of the 50 ns shift period at
+``scan_in`` and at ``scan_out``. A capture cycle (``scan_en`` at 0 with
+``test_mode`` at 1) is not a mode of its own at sign-off, so it was not timed
+in run r10.
+
+Eight chains are stitched by placement, none crossing a clock domain:
+
+.. list-table::
+   :header-rows: 1
+
+   * - chain
+     - ports
+     - clock
+     - flops (r10)
+   * - 0
+     - ``scan_in[0]``, ``scan_out[0]``
+     - ``core_clk``
+     - 703
+   * - 1
+     - ``scan_in[1]``, ``scan_out[1]``
+     - ``core_clk``
+     - 704
+   * - 2
+     - ``scan_in[2]``, ``scan_out[2]``
+     - ``core_clk``
+     - 703
+   * - 3
+     - ``scan_in[3]``, ``scan_out[3]``
+     - ``core_clk``
+     - 704
+   * - 4
+     - ``scan_in[4]``, ``scan_out[4]``
+     - ``core_clk``
+     - 703
+   * - 5
+     - ``scan_in[5]``, ``scan_out[5]``
+     - ``core_clk``
+     - 704
+   * - 6
+     - ``scan_in[6]``, ``scan_out[6]``
+     - ``cfg_clk``
+     - 706
+   * - 7
+     - ``scan_in[7]``, ``scan_out[7]``
+     - ``cfg_clk``
+     - 707
+
+The scan check of run r10 shifted through all eight chains on the final
+netlist.
+
+The eight SRAMs are not on the chains, and their test pins are tied off inside
+``rtb_sample_bank``. Every BIST input of both ports (``A_BIST_*`` and
+``B_BIST_*``) is tied inactive, and ``A_DLY`` and ``B_DLY`` are tied high, as
+the SRAM datasheet requires. No port of the block reaches them, so the
+memories have no BIST access at this level. Their contents are written only by
+the capture and read only for the point sums.

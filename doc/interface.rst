@@ -267,8 +267,12 @@ active (see Resets) and no request was accepted in cycles *r* - *I* + 1 to
 *r* - 1. Otherwise it is dropped, and ``DROPPED_REQUESTS`` counts it unless a
 reset is active.
 
-Each accepted request gives ``up_valid`` high in cycle *r* + *L* and in no other
-cycle, with ``up_tag`` equal to its tag and ``up_sample`` equal to the sum below.
+Each accepted request gives one ``up_valid`` pulse, with ``up_tag`` equal to its
+tag and ``up_sample`` equal to the sum below. The latency is 27 ``core_clk``
+cycles from the edge that accepts ``seq_valid`` to the edge that presents
+``up_valid``, the same for every point. These are the edges that end cycle *r*
+and cycle *r* + *L*, so ``up_valid`` is high in cycle *r* + *L* and in no other
+cycle, and the uplink samples it at the edge that ends that cycle.
 ``up_sample`` and ``up_tag`` hold their values until the next pulse. Requests
 every *I* cycles give one output every *I* cycles.
 

@@ -399,10 +399,57 @@ blockages cover the channel mouths.
 
 The I/O registers sit along the south edge between the corner pairs, the
 distance units and the adder tree in the centre, and the AXI slave near the west
-pins above the south-west pair. The south edge carries, from west to east, the
-ADC bank, the core clock and reset, the sequencer and the uplink, each in its
-neighbour's pin order. The west edge carries the configuration clock, reset and
-AXI4-Lite, the east edge the test pins.
+pins above the south-west pair.
+
+The pins follow a fixed order along each edge, listed below group by group in
+that order. Every group on the south edge is in its neighbour's pin order. A
+range such as ``adc_data[0]`` to ``adc_data[159]`` means every bit from the
+first named to the last, in that order along the edge. The south pins are on
+Metal2, the west and east pins on Metal3, and the north edge has no signal
+pins.
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge, direction
+     - group
+     - pins, in order
+   * - south, west to east
+     - ADC bank
+     - ``adc_data[0]`` to ``adc_data[159]``, ``adc_strobe``
+   * - south
+     - core clock and reset
+     - ``core_clk``, ``core_rst_n``
+   * - south
+     - sequencer
+     - ``seq_valid``, ``seq_tag[0]`` to ``seq_tag[7]``, ``seq_x[0]`` to
+       ``seq_x[15]``, ``seq_y[0]`` to ``seq_y[15]``, ``seq_z[0]`` to
+       ``seq_z[15]``
+   * - south
+     - uplink
+     - ``up_valid``, ``up_tag[0]`` to ``up_tag[7]``, ``up_sample[0]`` to
+       ``up_sample[19]``
+   * - west, south to north
+     - configuration clock and reset
+     - ``cfg_clk``, ``cfg_rst_n``
+   * - west
+     - AXI4-Lite
+     - ``s_axi_awaddr[0]`` to ``s_axi_awaddr[11]``, ``s_axi_awvalid``,
+       ``s_axi_awready``, ``s_axi_wdata[0]`` to ``s_axi_wdata[31]``,
+       ``s_axi_wstrb[0]`` to ``s_axi_wstrb[3]``, ``s_axi_wvalid``,
+       ``s_axi_wready``, ``s_axi_bresp[0]``, ``s_axi_bresp[1]``,
+       ``s_axi_bvalid``, ``s_axi_bready``, ``s_axi_araddr[0]`` to
+       ``s_axi_araddr[11]``, ``s_axi_arvalid``, ``s_axi_arready``,
+       ``s_axi_rdata[0]`` to ``s_axi_rdata[31]``, ``s_axi_rresp[0]``,
+       ``s_axi_rresp[1]``, ``s_axi_rvalid``, ``s_axi_rready``
+   * - east, south to north
+     - test
+     - ``test_mode``, ``scan_en``, ``scan_in[0]`` to ``scan_in[7]``,
+       ``scan_out[0]`` to ``scan_out[7]``
+
+The flow places the pins in this order, taken from the floorplan settings
+(``[pins]`` in ``flow/floorplan.toml``), and the floorplan check holds both the
+placed database and the LEF abstract to it.
 
 Power grid
 ----------

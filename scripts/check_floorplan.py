@@ -1,9 +1,10 @@
 #!/usr/bin/env python3
-"""Check a placed jalori_rtb database against the floorplan settings.
+"""Check a placed jalori_rtb database, or the pins of its LEF abstract, against the floorplan settings.
 
 Prints one PASS or FAIL line per item and a verdict, and exits non-zero on
 any failure or on anything it cannot read. Run it with python3 or with
-'openroad -python'; under python3 it starts itself again in OpenROAD.
+'openroad -python'; under python3 it starts itself again in OpenROAD when it
+has a database to read. The LEF alone needs no OpenROAD.
 """
 
 import argparse
@@ -16,6 +17,7 @@ from pathlib import Path
 
 ROOT = Path(__file__).resolve().parent.parent
 sys.path.insert(0, str(ROOT / "flow"))
+sys.path.insert(0, str(ROOT / "scripts"))
 
 try:
     import odb
@@ -23,6 +25,7 @@ except ImportError:
     odb = None
 
 import floorplan  # noqa: E402
+import pin_table  # noqa: E402
 
 SUPPLY = {"VDD", "VSS"}
 CHAINS = {"core_clk": range(0, 6), "cfg_clk": range(6, 8)}
@@ -37,7 +40,7 @@ class Report:
 
     def item(self, name, ok, detail):
         self.failed += not ok
-        print(f"{'PASS' if ok else 'FAIL'}  {name}: {detail}")
+        print(f"{'PASS' if ok else 'FAIL'} {name}: {detail}")
 
 
 def microns(block, value):
@@ -176,6 +179,19 @@ def pin_edge(block, bterm):
     return edges
 
 
+def order_problems(edge, order, expected):
+    """A swapped pair by name, or the first place where the order departs."""
+    wrong = [index for index, (found, wanted) in enumerate(zip(order, expected)) if found != wanted]
+    if not wrong:
+        return []
+    first, last = wrong[0], wrong[-1]
+    if len(wrong) == 2 and order[first] == expected[last] and order[last] == expected[first]:
+        return [f"{edge} edge has {expected[first]} and {expected[last]} swapped "
+                f"(positions {first + 1} and {last + 1})"]
+    return [f"{edge} edge out of order at position {first + 1}: {order[first]} where "
+            f"{expected[first]} belongs ({len(wrong)} positions differ)"]
+
+
 def check_ports(report, settings, block):
     pins = settings["pins"]
     problems = []
@@ -204,13 +220,44 @@ def check_ports(report, settings, block):
     for edge, placed in positions.items():
         order = [name for _, name in sorted(placed)]
         expected = [name for name in floorplan.expand_pins(pins[edge]) if name in order]
-        if order != expected:
-            first = next(i for i, (a, b) in enumerate(zip(order, expected)) if a != b)
-            problems.append(f"{edge} edge out of order at {order[first]} (expected {expected[first]})")
+        problems += order_problems(edge, order, expected)
     counts = ", ".join(f"{len(p)} {e}" for e, p in positions.items())
     report.item("ports", not problems, "; ".join(problems[:8]) +
                 (f" and {len(problems) - 8} more" if len(problems) > 8 else "")
                 if problems else f"{counts}, each edge in the stated order")
+
+
+def check_lef(report, settings, settings_path, path):
+    """Edge, layer and order of every signal pin of the LEF abstract."""
+    pins = settings["pins"]
+    layers = {"south": pins["south_layer"], "west": pins["side_layer"], "east": pins["side_layer"]}
+    planned = {edge: floorplan.expand_pins(pins[edge]) for edge in layers}
+    edge_of = {name: edge for edge, names in planned.items() for name in names}
+
+    edges = pin_table.edge_pins(pin_table.read_lef(path))
+    found = {site["name"]: site for sites in edges.values() for site in sites}
+    problems = []
+    for name in sorted(set(found) - set(edge_of)):
+        problems.append(f"{name} has no place in the settings")
+    for name in sorted(set(edge_of) - set(found)):
+        problems.append(f"{name} is not a pin")
+    for name, site in sorted(found.items()):
+        if name not in edge_of:
+            continue
+        if site["edge"] != edge_of[name]:
+            problems.append(f"{name} is on the {site['edge']} edge, not the {edge_of[name]}")
+        elif site["layer"] != layers[site["edge"]]:
+            problems.append(f"{name} is on {site['layer']}, not {layers[site['edge']]}")
+    for edge, names in planned.items():
+        order = [site["name"] for site in edges[edge] if edge_of.get(site["name"]) == edge]
+        expected = [name for name in names if name in order]
+        problems += order_problems(edge, order, expected)
+
+    counts = ", ".join(f"{len(edges[edge])} {edge} on {layer}" for edge, layer in layers.items())
+    report.item("lef pins", not problems, "; ".join(problems[:8]) +
+                (f" and {len(problems) - 8} more" if len(problems) > 8 else "")
+                if problems else f"{counts} in {Path(path).name}, each edge in the order of "
+                f"{Path(settings_path).name}")
 
 
 def driver(net):
@@ -385,14 +432,18 @@ def check_layers(report, block, layout_settings):
 def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
     parser.add_argument("--settings", required=True, help="floorplan settings (flow/floorplan.toml)")
-    parser.add_argument("--odb", required=True, help="placed database")
+    parser.add_argument("--odb", help="placed database")
+    parser.add_argument("--lef", help="LEF abstract of make views, for its pin order")
     parser.add_argument("--flow", default=str(ROOT / "flow" / "layout.mk"), help="flow settings")
     args = parser.parse_args()
 
-    if odb is None:
+    if not args.odb and not args.lef:
+        print("FAIL setup: give --odb, --lef or both\nVERDICT: FAIL")
+        return 2
+    if args.odb and odb is None:
         openroad = shutil.which("openroad")
         if openroad is None:
-            print("FAIL  setup: openroad is not on the PATH\nVERDICT: FAIL")
+            print("FAIL setup: openroad is not on the PATH\nVERDICT: FAIL")
             return 2
         os.execv(openroad, [openroad, "-python", "-no_init", "-no_splash", "-exit", "-threads", "1",
                             str(Path(__file__).resolve()), *sys.argv[1:]])
@@ -400,16 +451,19 @@ def main():
     report = Report()
     try:
         settings = floorplan.load_settings(args.settings)
-        if not Path(args.odb).is_file():
-            raise FileNotFoundError(f"no database at {args.odb}")
-        db = odb.dbDatabase.create()
-        odb.read_db(db, args.odb)
-        block = db.getChip().getBlock()
-        core = check_outline(report, settings, block)
-        check_macros(report, settings, block, core)
-        check_ports(report, settings, block)
-        check_scan(report, block)
-        check_layers(report, block, args.flow)
+        if args.odb:
+            if not Path(args.odb).is_file():
+                raise FileNotFoundError(f"no database at {args.odb}")
+            db = odb.dbDatabase.create()
+            odb.read_db(db, args.odb)
+            block = db.getChip().getBlock()
+            core = check_outline(report, settings, block)
+            check_macros(report, settings, block, core)
+            check_ports(report, settings, block)
+            check_scan(report, block)
+            check_layers(report, block, args.flow)
+        if args.lef:
+            check_lef(report, settings, args.settings, args.lef)
     except Exception as error:  # a check that cannot run fails
         traceback.print_exc()
         report.item("setup", False, f"could not complete the checks: {error}")

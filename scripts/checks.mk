@@ -31,12 +31,14 @@ CLOCK_TREE_BAD_ODB ?= $(CHECKS_RESULTS)/3_3_place_gp.odb
   check-clock-tree check-clock-tree-selftest \
   check-scan check-scan-selftest \
   check-xprop check-xprop-rtl check-xprop-netlist check-xprop-selftest \
-  check-sram-resets check-sram-resets-selftest check-views check-views-selftest
+  check-sram-resets check-sram-resets-selftest check-views check-views-selftest \
+  check-pin-order check-pin-order-selftest pin-table
 
-own-checks: check-outline check-fanout check-clock-tree check-scan check-xprop check-sram-resets check-views
+own-checks: check-outline check-fanout check-clock-tree check-scan check-xprop check-sram-resets check-views \
+  check-pin-order
 
 own-checks-selftest: check-floorplan-selftest check-fanout-selftest check-clock-tree-selftest check-scan-selftest \
-  check-xprop-selftest check-sram-resets-selftest check-views-selftest
+  check-xprop-selftest check-sram-resets-selftest check-views-selftest check-pin-order-selftest
 
 # A selftest passes only when its check fails on the bad input with the expected verdict
 CHECKS_EXPECT_FAILURE = $(CHECKS_PYTHON) $(CHECKS_ROOT)/scripts/expect_failure.py
@@ -134,3 +136,26 @@ check-views-selftest:
 	$(CHECKS_EXPECT_FAILURE) $(CHECKS_WORK)/views_selftest.log '^FAIL views: 1 of 12 items fail' \
 	  $(CHECKS_PYTHON) $(CHECKS_ROOT)/scripts/check_views.py $(VIEWS_ARGS) \
 	  --slow-lib $(VIEWS_DIR)/jalori_rtb_slow.lib --fast-lib $(VIEWS_DIR)/jalori_rtb_slow.lib
+
+# Pins of the hand-off LEF: edge, layer and order against flow/floorplan.toml
+PIN_LEF ?= $(VIEWS_DIR)/jalori_rtb.lef
+
+check-pin-order:
+	$(CHECKS_PYTHON) $(CHECKS_ROOT)/scripts/check_floorplan.py --settings $(CHECKS_ROOT)/flow/floorplan.toml \
+	  --lef $(PIN_LEF)
+
+# A copy of the LEF with two neighbouring sequencer pins swapped
+check-pin-order-selftest:
+	@mkdir -p $(CHECKS_WORK)/pin_order_selftest
+	$(CHECKS_PYTHON) $(CHECKS_ROOT)/tests/cases/lef_swap_pins.py $(PIN_LEF) 'seq_x[3]' 'seq_x[4]' \
+	  $(CHECKS_WORK)/pin_order_selftest/jalori_rtb.lef
+	$(CHECKS_EXPECT_FAILURE) $(CHECKS_WORK)/pin_order_selftest.log \
+	  '^FAIL lef pins: south edge has seq_x\[3\] and seq_x\[4\] swapped' \
+	  $(CHECKS_PYTHON) $(CHECKS_ROOT)/scripts/check_floorplan.py --settings $(CHECKS_ROOT)/flow/floorplan.toml \
+	  --lef $(CHECKS_WORK)/pin_order_selftest/jalori_rtb.lef
+
+# Pin tables of the hand-off LEF for the integration notes (after make views)
+PIN_TABLE ?= $(CHECKS_ROOT)/doc/pins.rst
+
+pin-table:
+	$(CHECKS_PYTHON) $(CHECKS_ROOT)/scripts/pin_table.py --lef $(PIN_LEF) --out $(PIN_TABLE)
