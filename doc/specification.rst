@@ -397,6 +397,13 @@ strip of 685 x 40 = 27,400 um2 would be 97% full with the two lanes of the pair
 and hold buffers, and its lanes sit just outside its mouth. Soft placement
 blockages cover the channel mouths.
 
+Each read-data register sits against its own DOUT pin (see Timing budgets
+for the margin). The 32 ``B_DOUT`` pins are spread along the whole 685 um pin
+edge, so after global placement each register is moved opposite its pin, on
+the second row outside the halo, and legalization keeps it within about 75 um
+of the pin. The wire from the register on to its lane has a whole cycle and
+can be buffered.
+
 The I/O registers sit along the south edge between the corner pairs, the
 distance units and the adder tree in the centre, and the AXI slave near the west
 pins above the south-west pair.

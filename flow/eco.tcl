@@ -5,9 +5,10 @@
 # clock trees, clock slew, slew and load limits (SRAM read-data pins), hold
 # (SRAM address pins, scan-in paths) and setup.
 # Cells that were there before stay where they are; new and resized cells are
-# legalized around them, and the block is routed again in detail along its
-# global routes, which are updated incrementally. The result is written as 5_route.odb of the
-# flow variant 'eco', which the finishing steps and sign-off read.
+# legalized around them, and the nets the repairs changed are routed again in
+# detail along their global routes, which are updated incrementally. Every
+# other net keeps its wires. The result is written as 5_route.odb of the flow
+# variant 'eco', which the finishing steps and sign-off read.
 #
 # Run through the flow's 'run' target with FLOW_VARIANT=eco, so RESULTS_DIR is
 # the variant's folder; JALORI_BASE_RESULTS names the routed base results.
@@ -243,10 +244,12 @@ repair_timing -hold -hold_margin 0.06 -allow_setup_violations -max_buffer_percen
 # and kept it, and a read-data pin of bank 1 kept 66 fF (limit 64); after the
 # ECO's full re-route its neighbour read 68.7 fF at sign-off. So every net
 # that still misses a slew or load limit on the extracted wires gets a
-# sg13g2_buf_8 beside its driver, which takes all of the net's loads; and
-# every SRAM read-data net whose register lies more than sram_reach from the
+# sg13g2_buf_8 beside its driver, which takes all of the net's loads.
+# Every SRAM read-data net whose register lies more than sram_reach from the
 # pin gets a sg13g2_buf_4 at the pin, which legalization puts on the nearest
-# row outside the halo.
+# row outside the halo. Since the registers are placed opposite their pins
+# (flow/read_registers.tcl) the rule should find nothing. It stays as a guard,
+# because a read-data net over the load limit would otherwise reach sign-off.
 set sram_reach 200.0
 proc pin_um {pin} {
   lassign [[sta::sta_to_db_pin $pin] getAvgXY] ok x y
@@ -338,28 +341,59 @@ estimate_parasitics -placement
 repair_design -slew_margin 25 -cap_margin 25
 legalize_changed $placed_insts
 
-# 6. Routing again. The detailed router does not take this block's routed
-# wires back as they are: on the first trials of this stage it could not read
-# its own diagonal pin-access segments at the SRAM pins and ports (DRT-1010),
-# and with the wires of only the touched nets removed it reported 435,753
-# violations after its first pass. So every signal wire is removed and routed
-# again along the global routes, which the incremental router keeps.
+# 6. Routing again, of the changed nets only. The extraction in step 1
+# rewrites every wire as a tree from the net's pins and drops the router's
+# patches (75,214 in run r10's base), and the router cannot read such wires
+# back. At SRAM pins and ports the tree reaches the pin with a diagonal step,
+# and it stops with "[ERROR DRT-1010] Unsupported non-orthogonal wire". So the
+# nets the repairs left alone take their wires again from the base database,
+# and only the changed nets are routed along the global routes, which the
+# incremental router keeps.
+proc base_block {} {
+  set db [odb::dbDatabase_create]
+  odb::read_db $db $::base/5_route.odb
+  return [[$db getChip] getBlock]
+}
+
 set after_nets [net_signatures]
-set changed 0
-set removed 0
+set base_block [base_block]
+set changed {}
+set kept {}
+set clock_rules {}
 foreach net [$block getNets] {
   if {[$net isSpecial]} continue
   set name [$net getName]
-  if {!([dict exists $before_nets $name] && [dict get $before_nets $name] eq [dict get $after_nets $name])} {
-    incr changed
-  }
   set wire [$net getWire]
   if {$wire ne "NULL"} {
     odb::dbWire_destroy $wire
-    incr removed
+  }
+  if {!([dict exists $before_nets $name] && [dict get $before_nets $name] eq [dict get $after_nets $name])} {
+    lappend changed $name
+    continue
+  }
+  set base_wire [[$base_block findNet $name] getWire]
+  if {$base_wire eq "NULL"} continue
+  [odb::dbWire_create $net] append $base_wire
+  lappend kept $name
+  # The router checks the pin vias of a clock wire that it reads back with
+  # the clock rule's spacing (CTS_NDR_*, 0.36 um on Metal1), though it
+  # relaxes the rule on the vias it places itself. In a trial on run r10's
+  # base, 1,632 Metal1 spacing violations at 316 clock-cell pins stayed
+  # through every pass. The kept nets therefore route without the rule and
+  # get it back after routing.
+  set rule [$net getNonDefaultRule]
+  if {$rule ne "NULL"} {
+    lappend clock_rules $net $rule
+    $net setNonDefaultRule NULL
   }
 }
-puts "ECO: $changed nets changed by the repairs; $removed signal wires removed to route again"
+odb::dbDatabase_destroy [$base_block getDataBase]
+set report $::env(REPORTS_DIR)/eco_changed_nets.rpt
+set channel [open $report w]
+puts $channel [join $changed \n]
+close $channel
+puts "ECO: [llength $changed] nets changed by the repairs, removed to route again (names in $report)"
+puts "ECO: [llength $kept] nets keep their base wires, [expr {[llength $clock_rules] / 2}] of them clock nets routed without their rule"
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
 
 # The flow's own detailed-routing arguments and antenna rounds
@@ -384,6 +418,50 @@ check_antennas -report_file $::env(REPORTS_DIR)/drt_antennas_eco.log
 if {![design_is_routed]} {
   error "ECO: the design has unrouted nets"
 }
+
+# Kept nets that the router changed too. The others take their base wires
+# once more, which brings back the clock rule's marks on them.
+proc wire_path {wire} {
+  set decoder [odb::dbWireDecoder]
+  $decoder begin $wire
+  set path {}
+  while {[set opcode [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+    if {$opcode == $odb::dbWireDecoder_RULE} continue
+    lappend path $opcode
+    if {$opcode == $odb::dbWireDecoder_POINT} {
+      lappend path [$decoder getPoint]
+    } elseif {$opcode == $odb::dbWireDecoder_POINT_EXT} {
+      lappend path [$decoder getPoint_ext]
+    } elseif {$opcode == $odb::dbWireDecoder_TECH_VIA} {
+      lappend path [[$decoder getTechVia] getName]
+    } elseif {$opcode == $odb::dbWireDecoder_VIA} {
+      lappend path [[$decoder getVia] getName]
+    } elseif {$opcode in [list $odb::dbWireDecoder_PATH $odb::dbWireDecoder_JUNCTION $odb::dbWireDecoder_SHORT]} {
+      lappend path [[$decoder getLayer] getName]
+    }
+  }
+  return $path
+}
+
+set base_block [base_block]
+set also_routed {}
+foreach name $kept {
+  set net [$block findNet $name]
+  set wire [$net getWire]
+  set base_wire [[$base_block findNet $name] getWire]
+  if {$wire eq "NULL" || [wire_path $wire] ne [wire_path $base_wire]} {
+    lappend also_routed $name
+    continue
+  }
+  odb::dbWire_destroy $wire
+  [odb::dbWire_create $net] append $base_wire
+}
+odb::dbDatabase_destroy [$base_block getDataBase]
+foreach {net rule} $clock_rules {
+  $net setNonDefaultRule $rule
+}
+puts "ECO: [expr {[llength $changed] + [llength $also_routed]}] nets routed again,\
+  [llength $changed] changed by the repairs and [llength $also_routed] more by the router: [join $also_routed { }]"
 
 # 7. Fill again, connect the supplies of new cells, write the result, and
 # measure once more. The database is written before the extraction, which
