@@ -159,3 +159,24 @@ PIN_TABLE ?= $(CHECKS_ROOT)/doc/pins.rst
 
 pin-table:
 	$(CHECKS_PYTHON) $(CHECKS_ROOT)/scripts/pin_table.py --lef $(PIN_LEF) --out $(PIN_TABLE)
+
+# Die pictures of register clock arrival at slow, with the tree, and a table by
+# group. Database, wires and arrivals are those of check-clock-tree.
+CLOCK_PICTURE_ODB ?= $(CHECKS_FINAL)/6_final.odb
+CLOCK_PICTURE_WORK ?= $(CHECKS_WORK)/clock_picture
+CLOCK_PICTURE_PYTHON ?= $(or $(PYTHON_EXE),python3)
+CLOCK_PICTURE_BAD_ODB ?= $(CLOCK_TREE_BAD_ODB)
+
+.PHONY: clock-picture clock-picture-selftest
+
+clock-picture:
+	CLOCK_PICTURE_ODB=$(CLOCK_PICTURE_ODB) CLOCK_PICTURE_WORK=$(CLOCK_PICTURE_WORK) JALORI_ROOT=$(CHECKS_ROOT) \
+	  $(CHECKS_OPENROAD) $(CHECKS_ROOT)/scripts/clock_sinks.tcl
+	$(CLOCK_PICTURE_PYTHON) $(CHECKS_ROOT)/scripts/clock_picture.py --work $(CLOCK_PICTURE_WORK)
+
+# A database without a clock tree
+clock-picture-selftest:
+	@mkdir -p $(CHECKS_WORK)
+	$(CHECKS_EXPECT_FAILURE) $(CHECKS_WORK)/clock_picture_selftest.log '^FAIL clock_picture: no clock tree in ' \
+	  $(MAKE) --no-print-directory -C $(CHECKS_ROOT) clock-picture CLOCK_PICTURE_ODB=$(CLOCK_PICTURE_BAD_ODB) \
+	  CLOCK_PICTURE_WORK=$(CHECKS_WORK)/clock_picture_selftest
