@@ -29,9 +29,12 @@ early: place
 ci: model-test ci-signoff place check-floorplan check-floorplan-selftest early
 
 # Every level from a clean checkout to GDS and the hand-off views, then the
-# whole sign-off and the project's own checks; both run before either fails
+# whole sign-off and the project's own checks; both run before either fails.
+# SIGNOFF_FLAGS=--release runs the release bars.
+SIGNOFF_FLAGS ?=
+
 signoff: views
 	status=0; \
-	$(SIGNOFF) run $(CONFIG) -j $(JOBS) || status=1; \
+	$(SIGNOFF) run $(CONFIG) $(SIGNOFF_FLAGS) -j $(JOBS) || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	exit $$status

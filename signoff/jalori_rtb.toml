@@ -124,3 +124,17 @@ to_ns = "sustained_end_ns"
 # session. The run prints this on every verdict.
 [decks]
 extra_rules = false
+
+# Hand-off views, committed in views/ from the release layout: each run checks
+# them against the views that make views has just written from the layout
+[[rebuilt]]
+committed = "views/jalori_rtb.lef"
+built = "build/flow/views/jalori_rtb.lef"
+
+[[rebuilt]]
+committed = "views/jalori_rtb_slow.lib"
+built = "build/flow/views/jalori_rtb_slow.lib"
+
+[[rebuilt]]
+committed = "views/jalori_rtb_fast.lib"
+built = "build/flow/views/jalori_rtb_fast.lib"
