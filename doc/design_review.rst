@@ -98,19 +98,19 @@ bench run (``+test=NAME`` of the top-level testbench) or flow run that covers it
      - sign-off timing of run r05 at the slow corner: the worst DOUT to
        read-data register path has +0.93 ns. The read-data registers load
        B_DOUT over its 64 fF limit where they lie far from the pin (86.2 fF
-       in run r07, 68.66 fF on bank 1 in run r09); the ECO of commit 00b1f52
-       buffers read-data nets whose register lies over 200 um away, and run
-       r10's sign-off reads 36.94 fF at most on B_DOUT at typical and no load
-       miss at any corner
+       in run r07, 68.66 fF on bank 1 in run r09). Since commit eead83b each
+       read-data register is placed opposite its pin (75 um at most in run
+       r11, 749 um in r10), the ECO's 200 um rule finds none, and run r11's
+       sign-off has no slew or load miss at any corner
    * - R11
      - SRAM address hold is 0.85 ns and data hold about 1.0 ns at the slow
        corner, so about 500 SRAM inputs would need hold buffers.
      - minor
      - The SRAM clock pins arrive about 0.5 ns ahead of the surrounding
        registers.
-     - ``scripts/clock_tree_report.tcl`` on run r10's extracted wires (0.35 to
-       0.55 ns ahead at the slow corner; r07: 0.47 to 0.57); hold is met at
-       every corner in runs r09 and r10 (+0.037 ns in r10), after the
+     - ``scripts/clock_tree_report.tcl`` on run r11's extracted wires (0.355
+       to 0.547 ns ahead at the slow corner; r10: 0.35 to 0.55); hold is met
+       at every corner in runs r10 and r11 (+0.056 ns in r11), after the
        post-route ECO's hold repair at the SRAM address pins
 
 A second reading of the plan gave three more cases, all of which held for the

@@ -5,8 +5,8 @@ Jalori-RTB is delivered as one hard macro, used four times on the chip, one per
 group of 16 subarray channels. This page lists what the chip needs to place,
 power, clock, time and test it. Port behaviour is in the interface document,
 the internal structure in the specification. Figures measured on a layout come
-from run r10, the sign-off of the current design, and will be replaced by the
-values of the release layout.
+from run r11, the release layout (``runs/r11_closure.rst``), and the views in
+``views/`` were written from it.
 
 Views
 -----
@@ -16,16 +16,28 @@ Views
 
    * - view
      - made by
+     - where
    * - GDS
-     - ``make gds``
+     - ``make views`` (a copy of the flow's final GDS)
+     - ``build/flow/views/jalori_rtb.gds``
    * - LEF abstract
      - ``make views``
+     - ``views/jalori_rtb.lef`` (committed), ``build/flow/views/``
    * - Liberty, slow (1.08 V, 125 C) and fast (1.32 V, -40 C)
      - ``make views``, each corner written in a session of its own
-   * - netlist, SPEF, SDC
+     - ``views/jalori_rtb_slow.lib`` and ``views/jalori_rtb_fast.lib``
+       (committed), ``build/flow/views/``
+   * - netlist, SPEF at slow and fast, SDC
      - ``make views``
+     - ``build/flow/views/``
    * - pin tables
      - ``make pin-table``, from the LEF abstract
+     - ``doc/pins.rst`` (committed)
+
+The committed LEF and Liberty files are those of the release layout, and every
+sign-off run compares them with the ones that ``make views`` has just written
+(``[[rebuilt]]``, Liberty within 1% or 0.5 ps), so a layout that moves them
+fails sign-off until they are written again.
 
 The Liberty views are written from constraints without a driving cell on the
 clock pins, so the clock arcs hold only the block's own tree. Each corner's
@@ -41,13 +53,13 @@ The outline is fixed in ``flow/floorplan.toml``: a die of 3,024.48 x
 1,890.00 um (1.6:1, long side south) around a core of 2,964.00 x 1,829.52 um,
 with 30.24 um from each die edge to the core. That core holds the routed
 areas of run r07 (standard cells without fill and the eight SRAMs) at 53%
-utilization, and run r10 fills it to 53.4%.
+utilization, and run r11 fills it to 53.4%.
 
 .. list-table::
    :header-rows: 1
 
    * - edge
-     - signal pins (r10 LEF)
+     - signal pins (r11 LEF)
      - layer
      - span of the pin centres
    * - south
@@ -95,9 +107,9 @@ the same width and pitch, Metal5 straps over the SRAMs and the Metal1 rails.
    :header-rows: 1
 
    * - net
-     - TopMetal2 straps (r10 LEF)
+     - TopMetal2 straps (r11 LEF)
      - strap centres
-     - TopMetal1 pin shapes (r10 LEF)
+     - TopMetal1 pin shapes (r11 LEF)
    * - ``VDD``
      - 24
      - y = 81.64 to 1,820.44 um
@@ -111,17 +123,17 @@ The TopMetal1 pin shapes are the ends of the vertical straps, 2.2 x 1.64 um,
 at the north and south edges.
 
 The static drop may reach 2% of the supply on each rail, and the chip grid's
-drop counts against the same 2% (specification, Power grid). Run r10 measured
+drop counts against the same 2% (specification, Power grid). Run r11 measured
 the block's own drop at sign-off, fed ideally at its TopMetal2 pin shapes:
-0.106% (1.27 mV) on VDD and 0.085% (1.02 mV) on VSS at the typical corner.
-That leaves 1.89% on VDD and 1.91% on VSS for the chip grid up to the block's
+0.123% (1.47 mV) on VDD and 0.109% (1.31 mV) on VSS at the typical corner.
+That leaves 1.87% on VDD and 1.89% on VSS for the chip grid up to the block's
 pins.
 
 At the sustained workload of the testbench, with requests at the full rate,
-the block draws 83.8 mW at the typical corner (run r10), of which 38.1 mW is in
-the eight SRAMs and 16.2 mW in the clock trees. The activity comes from a
+the block draws 83.6 mW at the typical corner (run r11), of which 38.1 mW is in
+the eight SRAMs and 16.0 mW in the clock trees. The activity comes from a
 simulation without cell delays, so glitch power is left out. Four instances
-draw about 335 mW.
+draw about 334 mW.
 
 Clocks
 ------
@@ -136,8 +148,7 @@ Inside the block the two trees are balanced to the same mean insertion delay.
 The clock-tree check measures the delay from each clock pin to the clock pins
 of its registers on the extracted wires, without OCV derates, and the Liberty
 views carry clock-tree arcs for the chip's timing (rising edge, shortest and
-longest). Both come from run r10 below and will be replaced by the release
-layout's values.
+longest). Both come from run r11, the release layout.
 
 .. list-table::
    :header-rows: 1
@@ -149,32 +160,31 @@ layout's values.
      - Liberty arcs, min to max (ns)
    * - ``core_clk``
      - slow
-     - 2.846
-     - 2.549 to 3.185
-     - 1.895 to 2.755
+     - 2.865
+     - 2.558 to 3.194
+     - 1.906 to 2.747
    * - ``core_clk``
      - fast
-     - 1.158
-     - 1.033 to 1.309
-     - 0.800 to 1.172
+     - 1.164
+     - 1.035 to 1.313
+     - 0.807 to 1.172
    * - ``cfg_clk``
      - slow
-     - 2.823
-     - 2.566 to 3.066
-     - 2.523 to 3.022
+     - 2.847
+     - 2.628 to 3.172
+     - 2.583 to 3.127
    * - ``cfg_clk``
      - fast
-     - 1.138
-     - 1.023 to 1.246
-     - 1.009 to 1.232
+     - 1.154
+     - 1.056 to 1.295
+     - 1.042 to 1.281
 
-The means are 0.023 ns apart at slow and 0.019 ns at fast, well inside the
+The means are 0.019 ns apart at slow and 0.010 ns at fast, well inside the
 100 ps that the specification allows between the two trees. Note that the
 Liberty arcs are not the register span, since the longest ``core_clk`` arc at
-slow is 2.755 ns against 3.185 ns at the latest register. In the same run the
-SRAM clock pins led the registers around them by 0.35 to 0.55 ns at slow. The
-r10 Liberty gives the clock pins a load of 0.130 pF (``core_clk``) and
-0.008 pF (``cfg_clk``) at slow.
+slow is 2.747 ns against 3.194 ns at the latest register. In the same run the
+SRAM clock pins led the registers around them by 0.355 to 0.547 ns at slow. The r11 Liberty gives the clock pins
+a load of 0.138 pF (``core_clk``) and 0.008 pF (``cfg_clk``) at slow.
 
 Resets
 ------
@@ -193,8 +203,9 @@ back-pressure. The shortest spacing of requests and the rule for a request that
 comes too early are given in the interface document, section Points.
 
 The gate-level simulations of sign-off's ``gatesim`` check show this cycle for
-cycle on both netlists. In run r10 (``signoff run signoff/jalori_rtb.toml -j 8
---record`` on the r10 layout) it passed 16 of 16 items:
+cycle on both netlists. In run r11 (``signoff run signoff/jalori_rtb.toml -j 8
+--record`` on the r11 layout) and in the release run on the same layout it
+passed 18 of 18 items:
 
 .. list-table::
    :header-rows: 1
@@ -202,31 +213,32 @@ cycle on both netlists. In run r10 (``signoff run signoff/jalori_rtb.toml -j 8
    * - netlist
      - bench runs
      - register start values
-     - r10
+     - r11
    * - synthesized (``1_2_yosys.v`` of synthesis)
-     - the testbench's eight runs: workload, random, boundaries, capture,
-       resets, axi, spacing, model
+     - the testbench's nine runs: workload, random, boundaries, capture,
+       resets, axi, spacing, model, discards
      - random from seeds 1, 2 and 3, and all ones
-     - 8 of 8 items
+     - 9 of 9 items
    * - routed (written from the final database of the ECO variant)
-     - the same eight
+     - the same nine
      - the same four
-     - 8 of 8 items
+     - 9 of 9 items
 
 Each netlist is flattened and compiled with Verilator without cell delays, and
-every run is made four times, once for each set of start values, 64
+every run is made four times, once for each set of start values, 72
 simulations in all. In each the testbench compares ``up_valid``, ``up_tag``,
 ``up_sample`` and the AXI4-Lite outputs with its expected values on every
 cycle, fails on any latency other than 27 cycles and ends with ``BENCH PASS``.
-Every r10 simulation printed ``FIGURE latency_cycles 27``. The workload run,
-for example, accepted 400 points and checked 7,467 cycles on each netlist.
+All 72 simulations of the release run printed ``FIGURE latency_cycles 27``. The
+workload run, for example, accepted 400 points and checked 7,467 cycles on
+each netlist.
 
 Timing corners
 --------------
 
 The targets are set at the slow corner, with hold also at the fast corner
 (specification, Timing budgets, which also gives the port budgets the chip
-must meet). Sign-off in run r10 timed three corners in both modes and passed
+must meet). Sign-off in run r11 timed three corners in both modes and passed
 at each:
 
 .. list-table::
@@ -234,24 +246,24 @@ at each:
 
    * - corner
      - wire RC
-     - signed off in r10
+     - signed off in r11
      - worst setup and hold, func (ns)
      - hand-off Liberty
    * - slow, 1.08 V, 125 C
      - maximum
      - timing in func and shift, slew, load and fanout, port skew
-     - +0.331, +0.112
+     - +0.735, +0.122
      - slow view
    * - typical, 1.20 V, 25 C
      - nominal
      - timing in func and shift, slew, load and fanout, port skew, clock
-       slew (135.6 ps, limit 150 ps), power, IR drop
-     - +2.329, +0.093
+       slew (112.4 ps, limit 150 ps), power, IR drop
+     - +2.581, +0.092
      - none
    * - fast, 1.32 V, -40 C
      - minimum
      - timing in func and shift, slew, load and fanout, port skew
-     - +3.433, +0.037
+     - +3.582, +0.056
      - fast view
 
 The typical corner is timed at sign-off but has no Liberty view in the
@@ -284,7 +296,7 @@ resets directly, and it must leave half a shift period between a reset edge
 and the next shift edge. The tester gets 20 ns of the 50 ns shift period at
 ``scan_in`` and at ``scan_out``. A capture cycle (``scan_en`` at 0 with
 ``test_mode`` at 1) is not a mode of its own at sign-off, so it was not timed
-in run r10.
+in run r11.
 
 Eight chains are stitched by placement, none crossing a clock domain:
 
@@ -294,7 +306,7 @@ Eight chains are stitched by placement, none crossing a clock domain:
    * - chain
      - ports
      - clock
-     - flops (r10)
+     - flops (r11)
    * - 0
      - ``scan_in[0]``, ``scan_out[0]``
      - ``core_clk``
@@ -328,7 +340,7 @@ Eight chains are stitched by placement, none crossing a clock domain:
      - ``cfg_clk``
      - 707
 
-The scan check of run r10 shifted through all eight chains on the final
+The scan check of run r11 shifted through all eight chains on the final
 netlist.
 
 The eight SRAMs are not on the chains, and their test pins are tied off inside

@@ -144,3 +144,33 @@ and its ``record`` check compares later runs with it.
      - 0
      - 0.781
      - r08_rtl_freeze.rst
+   * - r10b clean rebuild of r10's flow
+     - d354b40
+     - GDS, ``make signoff`` from an empty build folder (not recorded)
+     - +0.331 (sign-off)
+     - 0
+     - +0.037 (sign-off)
+     - 0
+     - 0
+     - 0.781
+     - r11_closure.rst
+   * - r11 read-data registers at their pins, ECO of changed nets only (released layout)
+     - 04e9cdb, views 0062e24
+     - GDS, whole sign-off run (recorded), SIGNOFF PASS; release run
+     - +0.735 (sign-off)
+     - 0
+     - +0.056 (sign-off)
+     - 0
+     - 0
+     - 0.780
+     - r11_closure.rst
+   * - r11c tree changes on r11's placement (trial, not adopted)
+     - 04e9cdb + three patches
+     - global route
+     - +0.118 (global route, flow SDC)
+     -
+     - +0.031 fast (global route)
+     - 0
+     -
+     -
+     - r11_closure.rst

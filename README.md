@@ -8,74 +8,110 @@ requests it sums 64 delayed, interpolated and apodized samples into one 20-bit
 output, one point every 8 cycles with a fixed latency of 27 cycles. The chip
 uses it four times.
 
-![routed layout, run r10](runs/jalori_rtb_route.png)
+![routed layout, run r11](runs/jalori_rtb_route.png)
 
 **RTL freeze: commit e943162.** The RTL files of that commit are frozen. From
 here on an RTL change needs a reason from a report, a review or a failing
 test, written in its commit and in its run record (`runs/r08_rtl_freeze.rst`).
+No RTL file has changed since.
 
-Run r10 took the frozen RTL through the flow of commit 00b1f52 (`make gds`:
-routing, the post-route ECO, fill, GDS) and through a whole sign-off run in
-both modes at three corners, recorded in `runs/signoff.csv`:
-**`SIGNOFF PASS jalori_rtb: 29 passed`**, with `signoff/pending` empty. DRC in
-that run is the kit's main rules: the configuration leaves the extra rules
-out, as a release of this size leaves them out (`signoff/jalori_rtb.toml`),
-and they have not passed on this layout (see Open). Figures come from run
-r10 unless a line says otherwise.
+## Release 1.0
+
+**Release commit: 1e703dd.** Its checkout was built from an empty build
+folder (`make views` on a clean clone of 04e9cdb, run r11; the later commits up
+to 1e703dd add the committed views, the sign-off configuration that holds them,
+the record of r11 and scripts outside the flow, so no stage was redone) and
+signed off with `make signoff SIGNOFF_FLAGS=--release`, which ran the release
+bars and the own checks on that layout:
+
+    SIGNOFF PASS jalori_rtb: 31 passed; not applicable: frozen, levels, faults
+
+with `signoff/pending` empty and every own check passing (`VERDICT: PASS`).
+Commits after 1e703dd change only documents and records.
+
+The hand-off is the GDS (`make views` writes it to `build/flow/views/jalori_rtb.gds`,
+with the netlist, SPEF and SDC beside it; none of them is committed), the LEF
+abstract and the Liberty views at slow (1.08 V, 125 C) and fast (1.32 V,
+-40 C) in `views/`, the pin tables in `doc/pins.rst`, and the integration
+notes in `doc/integration.rst`. The latency is 27 `core_clk` cycles from the
+edge that accepts `seq_valid` to the edge that presents `up_valid`, the same
+for every point (interface document, Points); sign-off's `gatesim` shows it on
+the synthesized and the routed netlists.
+
+Not checked in the release run, with the reason:
+
+* the kit's extra DRC rules. The configuration leaves them out
+  (`[decks] extra_rules = false`), as a release of over 10,000 cells leaves
+  them out. Run once more outside the configured run on r10's delivered GDS,
+  which differs from r11's by the read-data placement and the ECO:
+  four of their six parts found nothing, and extra0 and extra4 had run 3 h 45 min
+  without ending when this was written (`runs/r11_closure.rst`);
+* DRC density (the run notes it was not checked), and the inside of the kit's
+  SRAM macros, which DRC and LVS take as black boxes;
+* a Liberty view at the typical corner (timing there is signed off, but not
+  handed off), and capture-mode timing (`test_mode` 1, `scan_en` 0), which is
+  not a mode of its own at sign-off.
 
 ## Targets
 
+Figures from the release layout, run r11 (`signoff run signoff/jalori_rtb.toml
+-j 8 --record` and `make own-checks` on the clean rebuild of 04e9cdb; the
+release run gave the same verdict on the same layout).
+
 | target (specification) | measured | run |
 |---|---|---|
-| one point every 8 cycles (12.5 M points/s) | 8 cycles (`bench_cycles_per_point`) | bench, r10 |
-| fixed latency, at most 30 cycles | 27 cycles for every point, every run; also on both netlists (gatesim 16 of 16) | bench, r10 |
-| about 33,000 cells at synthesis | 35,117 logic cells (43,514 with buffers), DISTANCE_UNITS 3; 48,732 placed cells after routing | r10 |
-| setup at the slow corner, 0.3 ns uncertainty, 5% OCV | +0.331 ns (a `seq_valid` port path; r07: -0.370 ns on the target select) | r10 |
-| hold at every corner, 0.05 ns uncertainty | +0.037 ns (fast corner) | r10 |
-| shift mode at 20 MHz | setup and hold met | r10 |
-| port budgets (ADC 4.0, sequencer 4.5, uplink 5.0, AXI 8.0 ns) | in the SDC; sdc, constrained, exceptions and port skew pass | r10 |
-| outline 1.6:1, long side south, 53% utilization | fixed die 3,024.48 x 1,890.00 um (1.6003:1); 53.4% routed (0.7814 mm2 of cells without fill, 2.1133 mm2 of SRAM, 5.4227 mm2 of core) | r10 |
-| signals on Metal1 to Metal5 | Metal2 to Metal5, routing check passes | r10 |
-| grid on Metal5, TopMetal1, TopMetal2; static IR within 2% | grid passes; 0.106% (1.27 mV) static drop at sign-off, fed at the TopMetal2 pins | r10 |
-| power (sustained workload, typical corner) | 83.8 mW, of which 38.1 mW in the SRAMs and 16.2 mW in the clock | r10 |
-| no data-path register drives more than 16 sinks | 16 at most (the issue-strobe copies; own check) | r10 |
-| SRAM clock about 0.5 ns ahead of its registers | 0.349 to 0.554 ns at slow on the extracted wires (own check, window 0.3 to 0.7) | r10 |
-| core_clk and cfg_clk trees within 100 ps | +0.023 ns at slow, +0.019 ns at fast (own check, extracted wires) | r10 |
-| clock slew at typical, 150 ps | 135.6 ps worst (r07: 306 ps on 3 pins) | r10 |
-| slew and load limits at every corner | met; worst 0.502 ns on an SRAM A_DIN (limit 0.595) and 298.1 fF (limit 300) at slow | r10 |
-| equivalence, structure, crossings | pass | r10 |
-| coverage 90%, mutants 85% of 30 and 70% of 20 | 100% of lines, 99.5% of branches; 100% and 95% of mutants | r10, CI |
-| DRC and LVS | both pass (DRC: the kit's main rules, 590 rules; the extra rules left out) | r10 |
-| scan: eight chains, shifted through on the final netlist | 703 to 707 flops a chain, all eight shift (own check) | r10 |
-| hand-off views (GDS, LEF, Liberty slow and fast, netlist, SPEF, SDC) | `make views`; ports, size and corners agree (own check, 12 of 12) | r10 |
+| one point every 8 cycles (12.5 M points/s) | 8 cycles (`bench_cycles_per_point`) | r11 |
+| fixed latency, at most 30 cycles | 27 cycles for every point, every run; also on both netlists (gatesim 18 of 18) | r11 |
+| about 33,000 cells at synthesis | 35,117 logic cells (43,514 with buffers), DISTANCE_UNITS 3; 48,673 placed cells after routing | r11 |
+| setup at the slow corner, 0.3 ns uncertainty, 5% OCV | +0.735 ns (a `seq_valid` port path; r10: +0.331) | r11 |
+| hold at every corner, 0.05 ns uncertainty | +0.056 ns (fast corner, an SRAM `A_ADDR` pin; r10: +0.037) | r11 |
+| shift mode at 20 MHz | setup +15.06 ns, hold +0.056 ns | r11 |
+| port budgets (ADC 4.0, sequencer 4.5, uplink 5.0, AXI 8.0 ns) | in the SDC; sdc, constrained, exceptions and port skew pass | r11 |
+| outline 1.6:1, long side south, 53% utilization; locked die area 5.70 to 5.72 mm2, aspect 1.584 to 1.616 | die 3,024.48 x 1,890.00 um, 5,716,267 um2, 1.6003:1; 53.4% routed (0.7803 mm2 of cells without fill, 2.1133 mm2 of SRAM, 5.4227 mm2 of core) | r11 |
+| signals on Metal1 to Metal5 | Metal2 to Metal5, routing check passes | r11 |
+| grid on Metal5, TopMetal1, TopMetal2; static IR within 2% | grid passes; 0.123% (1.47 mV) static drop on VDD, 0.109% on VSS, fed at the TopMetal2 pins | r11 |
+| power (sustained workload, typical corner) | 83.6 mW, of which 38.1 mW in the SRAMs and 16.0 mW in the clock | r11 |
+| no data-path register drives more than 16 sinks | 16 at most (own check) | r11 |
+| SRAM clock about 0.5 ns ahead of its registers | 0.355 to 0.547 ns at slow on the extracted wires (own check, window 0.3 to 0.7) | r11 |
+| core_clk and cfg_clk trees within 100 ps | +0.019 ns at slow, +0.010 ns at fast (own check); insertion 2.865 ns at slow and 1.164 ns at fast (core_clk mean) | r11 |
+| clock slew at typical, 150 ps | 112.4 ps worst | r11 |
+| slew and load limits at every corner | met; worst 0.472 ns on an SRAM `A_DIN` (limit 0.595) and 289.9 fF (limit 300) at slow | r11 |
+| read-data register beside its SRAM pin | 75 um at most from its `B_DOUT` pin (r10: 749 um); the ECO's read-data rule found none | r11 |
+| equivalence, structure, crossings | pass | r11 |
+| coverage 90%, mutants 85% of 30 and 70% of 20 | 100% of lines, 99.5% of branches; 100% of both mutant classes (30 of 30, 20 of 20) | r11, CI |
+| DRC and LVS | both pass (DRC: the kit's main rules, 590 rules; the extra rules left out) | r11 |
+| scan: eight chains, shifted through on the final netlist | 703 to 707 flops a chain, all eight shift (own check) | r11 |
+| hand-off views agree with the layout | `[[rebuilt]]`: committed LEF and both Liberty files equal the built ones; ports, size, corners and pin order agree (own checks) | r11 |
+| clean rebuild reproduces the layout | r10b, a clean rebuild of r10's flow, wrote the same database as r10 at every stage and gave the same sign-off figures | r10b |
 
-Closed: the specification, interface and review table; the full RTL, frozen
-at e943162; the testbench and reference model; the constraints for both
-modes; the fixed outline; the floorplan, grid, scan, placement, clock trees,
-routing and post-route ECO with their checks; a whole sign-off run of the
-delivered layout, recorded, with the verdict SIGNOFF PASS; timing, clock and
-electrical limits at every corner in both modes; DRC of the main rules and
-LVS; the hand-off views and their check; every own check; coverage in CI.
+Closed: the specification, interface, integration notes and review table;
+the full RTL, frozen at e943162; the testbench and reference model, with no
+surviving mutant; the constraints for both modes; the locked outline; the
+floorplan, grid, scan, placement (read-data registers at their SRAM pins),
+clock trees, routing and a post-route ECO that reroutes only the nets it
+changes; the hand-off views, committed and held to the layout by sign-off; the
+pin tables and pin-order check; a clean rebuild signed off with the verdict
+SIGNOFF PASS and nothing pending; every own check; coverage in CI.
 
-Open: the kit's extra DRC rules. The configured run leaves them out; run once
-on run r08's layout (outside the configured run), four of their six parts
-found nothing and two ran over two hours without ending and were stopped
-(`runs/r08_rtl_freeze.rst`). `signoff run ... --release`, which leaves them
-out at this size as well, has not been run.
+Open: the kit's extra DRC rules (above). The core_clk register skew is
+0.636 ns at slow; its causes and a set of tree changes that halve it are
+recorded in `runs/r11_closure.rst`, and the changes are not in this release,
+since through global route they did not pay back in hold buffers or setup.
 
 ## Layout of the repository
 
 | folder | contents |
 |---|---|
 | `rtl/` | SystemVerilog, one module per file, top `jalori_rtb` |
-| `tb/` | the self-checking top-level testbench (eight runs) |
+| `tb/` | the self-checking top-level testbench (nine runs) |
 | `model/` | the bit-exact reference model (Python) |
 | `tests/` | test inputs the project writes (`cases/`) and the scan-shift bench |
 | `constraints/` | SDC for the `func` and `shift` modes, and the flow's SDC |
 | `flow/` | OpenROAD-flow-scripts configuration, hooks, floorplan generator |
 | `scripts/` | the project's own checks and their make targets |
 | `signoff/` | sign-off configuration and the specification's locked limits |
-| `doc/` | specification, interface, integration notes, design review |
+| `doc/` | specification, interface, integration notes, design review, pin tables (generated) |
+| `views/` | hand-off LEF and Liberty (slow, fast) of the release layout, written by `make views` |
 | `runs/` | the table of runs, a record of each run that decided something, layout pictures |
 
 ## Tools
@@ -96,5 +132,7 @@ OpenROAD and Yosys (`read_slang`), Verilator, Icarus Verilog, KLayout, Python
 | `make gds` | the flow to GDS: routing (variant `base`), the post-route ECO (`flow/eco.tcl`, variant `eco`), fill and streaming; each stage redone only when its inputs' content changed |
 | `make base-gds` | the routed `base` variant finished and streamed without the ECO, for comparison (`signoff run ... -D variant=base`) |
 | `make views` | hand-off views: GDS, LEF, Liberty at slow and fast (a session each), netlist, SPEF, SDC |
-| `make own-checks` | the project's own checks on the latest database (outline, fanout, clock trees, scan, four-state reset, SRAM resets, views); `make own-checks-selftest` shows each failing on a bad input |
-| `make signoff` | everything from a clean checkout to GDS and the views, then the whole sign-off and the own checks |
+| `make own-checks` | the project's own checks on the latest database (outline, fanout, clock trees, scan, four-state reset, SRAM resets, views, pin order); `make own-checks-selftest` shows each failing on a bad input |
+| `make pin-table` | `doc/pins.rst` from the LEF of `make views` |
+| `make clock-picture` | register clock arrival at slow drawn over the die, and a table by group (`build/checks/clock_picture`) |
+| `make signoff` | everything from a clean checkout to GDS and the views, then the whole sign-off and the own checks; `SIGNOFF_FLAGS=--release` for the release bars |
