@@ -629,12 +629,40 @@ both classes). r10b, on the earlier bench, still showed the survivor.
 The kit's extra DRC rules
 -------------------------
 
-Run once more on r10's delivered GDS (``--only drc`` from a copy of the
+Run outside the configured run with ``--only drc`` from a copy of the
 configuration with ``extra_rules = true`` and ``patience = 12``, outside the
-repository, 4 threads, started 16:04): extra1 (29 min), extra2 (19 min),
-extra3 (20 min) and extra5 (10 min) found nothing, as did the main rules.
-extra0 and extra4 run on one thread each and write no progress. They had run
-3 h 45 min without ending when this record was written, and stay open.
+repository. The run takes at most four parts at a time, each on one thread,
+and extra0 and extra4 write no progress.
+
+.. list-table:: The kit's extra DRC rules (errors, and time of each part)
+   :header-rows: 1
+
+   * - part
+     - r10's delivered GDS
+     - r11's GDS (released)
+   * - extra0
+     - 0, 4 h 30 min
+     - not ended after 52 min
+   * - extra1
+     - 0, 29 min
+     - 0, 21 min
+   * - extra2
+     - 0, 19 min
+     - 0, 15 min
+   * - extra3
+     - 0, 20 min
+     - 0, 17 min
+   * - extra4
+     - not ended after 4 h 50 min
+     - not ended after 52 min
+   * - extra5
+     - 0, 10 min
+     - 0, 8 min
+   * - main rules (front, back, wells)
+     - 0
+     - 0
+
+extra0 and extra4 on the released layout stay open.
 
 r11: sign-off and release
 -------------------------
@@ -725,5 +753,5 @@ checks::
 Gate-level simulation ran the nine bench runs on the synthesized and the
 routed netlists, four start values each, and all 72 printed ``FIGURE
 latency_cycles 27``. Not checked in the release run: the kit's extra DRC
-rules (above), DRC density, the inside of the SRAM macros (black boxes in DRC
+rules (run beside it, above, with extra0 and extra4 open), DRC density, the inside of the SRAM macros (black boxes in DRC
 and LVS), and capture-mode timing, which is not a mode at sign-off.

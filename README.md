@@ -42,10 +42,13 @@ Not checked in the release run, with the reason:
 
 * the kit's extra DRC rules. The configuration leaves them out
   (`[decks] extra_rules = false`), as a release of over 10,000 cells leaves
-  them out. Run once more outside the configured run on r10's delivered GDS,
-  which differs from r11's by the read-data placement and the ECO:
-  four of their six parts found nothing, and extra0 and extra4 had run 3 h 45 min
-  without ending when this was written (`runs/r11_closure.rst`);
+  them out. Run outside the configured run (`--only drc` from a copy of the
+  configuration with the extra rules on) on the released GDS of r11, parts
+  extra1, extra2, extra3 and extra5 found nothing; extra0 and extra4 take
+  hours on one thread each and had not ended when this was written. On r10's
+  GDS extra0 found nothing after 4 h 30 min, and extra4 had run 4 h 50 min
+  without ending (`runs/r11_closure.rst`). extra0 and extra4 on the released
+  layout stay open;
 * DRC density (the run notes it was not checked), and the inside of the kit's
   SRAM macros, which DRC and LVS take as black boxes;
 * a Liberty view at the typical corner (timing there is signed off, but not
@@ -93,7 +96,8 @@ changes; the hand-off views, committed and held to the layout by sign-off; the
 pin tables and pin-order check; a clean rebuild signed off with the verdict
 SIGNOFF PASS and nothing pending; every own check; coverage in CI.
 
-Open: the kit's extra DRC rules (above). The core_clk register skew is
+Open: parts extra0 and extra4 of the kit's extra DRC rules on the released
+layout (above). The core_clk register skew is
 0.636 ns at slow; its causes and a set of tree changes that halve it are
 recorded in `runs/r11_closure.rst`, and the changes are not in this release,
 since through global route they did not pay back in hold buffers or setup.
