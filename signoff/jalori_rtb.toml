@@ -14,6 +14,7 @@ related_clocks = [["core_clk", "cfg_clk"]]
 # (make base-gds)
 [vars]
 variant = "eco"
+power_workload = "test=workload"
 
 [files]
 synth = "build/flow/results/ihp-sg13g2/jalori_rtb/base/1_2_yosys.v"
@@ -112,9 +113,12 @@ names = ["s_axi_bresp[0]", "s_axi_rresp[0]",
          "s_axi_rdata[26]", "s_axi_rdata[28]", "s_axi_rdata[29]", "s_axi_rdata[31]"]
 reason = "the slave answers OKAY or SLVERR only, and no readable register has these bits"
 
-# Power from the sustained stretch of the workload run, requests at the full rate
+# Power from the sustained stretch of the workload run: requests at the full
+# rate while bursts are captured into the next slots. make operating-points
+# measures the same window with -D power_workload set to the run's other
+# stretches (+stretch=points, +stretch=idle)
 [power]
-workload = "test=workload"
+workload = "$power_workload"
 from_ns = "sustained_start_ns"
 to_ns = "sustained_end_ns"
 

@@ -1308,7 +1308,28 @@ module jalori_rtb_tb;
 
   // Runs
 
+  // Bursts back to back into the next slots while stream_on holds; each starts
+  // nine cycles after the last strobe of the one before, the first strobe that
+  // no longer extends it, and the burst in progress always completes
+  bit stream_on = 0;
+  int stream_bursts = 0;
+
+  task automatic capture_stream();
+    while (stream_on) begin
+      burst(SAMPLES);
+      stream_bursts++;
+      tick(8);
+    end
+  endtask
+
+  // Sustained stretch: +stretch=capture (default) beamforms at the full rate
+  // while bursts are captured, points without capture, idle with neither
   task automatic test_workload();
+    string stretch;
+    int invalid_before;
+    if (!$value$plusargs("stretch=%s", stretch)) stretch = "capture";
+    if (stretch != "capture" && stretch != "points" && stretch != "idle")
+      bench_fail($sformatf("unknown stretch %s", stretch));
     start_run();
     geometry_realistic();
     adc_junk = 0;
@@ -1321,18 +1342,38 @@ module jalori_rtb_tb;
     join
     read_status();
     align_even();
+    invalid_before = sb.cover_invalid;
     measure_on = 1;
+    stream_on = stretch == "capture";
     $display("FIGURE sustained_start_ns %0d", int'($realtime));
-    realistic_points(400, INTERVAL, 0);
-    tick(LATENCY + 1);
-    $display("FIGURE sustained_end_ns %0d", int'($realtime));
-    measure_on = 0;
-    if (measure_count != 400) bench_fail($sformatf("%0d outputs for 400 requests", measure_count));
-    $display("FIGURE cycles_per_point %0d", (measure_last - measure_first) / (measure_count - 1));
-    if ((measure_last - measure_first) % (measure_count - 1) != 0)
-      bench_fail("uneven output spacing in the sustained stretch");
+    fork
+      capture_stream();
+      begin
+        if (stretch == "idle") tick(400 * INTERVAL);
+        else realistic_points(400, INTERVAL, 0);
+        tick(LATENCY + 1);
+        $display("FIGURE sustained_end_ns %0d", int'($realtime));
+        measure_on = 0;
+        stream_on = 0;
+      end
+    join
+    $display("INFO stretch %s: %0d bursts captured, %0d terms in a slot being written",
+             stretch, stream_bursts, sb.cover_invalid - invalid_before);
+    if (stretch == "idle") begin
+      if (measure_count != 0) bench_fail($sformatf("%0d outputs in the idle stretch", measure_count));
+      tick(2);
+      request(0, 0, 400, 8'h5A);
+    end else begin
+      if (measure_count != 400) bench_fail($sformatf("%0d outputs for 400 requests", measure_count));
+      $display("FIGURE cycles_per_point %0d", (measure_last - measure_first) / (measure_count - 1));
+      if ((measure_last - measure_first) % (measure_count - 1) != 0)
+        bench_fail("uneven output spacing in the sustained stretch");
+      require(sb.cover_nonzero > (stretch == "capture" ? 17000 : 20000), "mostly used terms");
+    end
+    if (stretch == "capture")
+      require(stream_bursts >= 4 && sb.cover_invalid - invalid_before > 4000,
+              "four bursts and terms of a slot being written in the stretch");
     read_status();
-    require(sb.cover_nonzero > 20000, "mostly used terms");
     finish_run();
   endtask
 
