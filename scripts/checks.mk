@@ -180,3 +180,39 @@ clock-picture-selftest:
 	$(CHECKS_EXPECT_FAILURE) $(CHECKS_WORK)/clock_picture_selftest.log '^FAIL clock_picture: no clock tree in ' \
 	  $(MAKE) --no-print-directory -C $(CHECKS_ROOT) clock-picture CLOCK_PICTURE_ODB=$(CLOCK_PICTURE_BAD_ODB) \
 	  CLOCK_PICTURE_WORK=$(CHECKS_WORK)/clock_picture_selftest
+
+# Power breakdown tables of a sign-off output folder, for a run record
+SIGNOFF_OUT ?= $(CHECKS_ROOT)/build/signoff/jalori_rtb
+POWER_TABLES ?= $(CHECKS_ROOT)/build/power/breakdown.rst
+POWER_WORK ?= $(dir $(abspath $(POWER_TABLES)))
+POWER_RUN ?=
+POWER_THREADS ?= 2
+POWER_BREAKDOWN = $(CHECKS_PYTHON) $(CHECKS_ROOT)/scripts/power_breakdown.py \
+  --openroad 'openroad -exit -no_splash -threads $(POWER_THREADS)'
+POWER_INPUTS := report.json power/power.tcl power/instances.tsv power/macro0.lib power/ports.sdc power/mode.sdc \
+  activity/activity.tcl layout/final.odb parasitics
+POWER_SELFTEST := $(CHECKS_ROOT)/build/power/breakdown_selftest
+
+.PHONY: power-breakdown power-breakdown-selftest
+
+power-breakdown:
+	$(POWER_BREAKDOWN) $(SIGNOFF_OUT) --out $(POWER_TABLES) --work $(POWER_WORK) $(if $(POWER_RUN),--run $(POWER_RUN))
+
+# Links to the inputs of SIGNOFF_OUT in folder $(1), less the part $(2)
+define power_selftest_inputs
+	rm -rf $(1) && mkdir -p $(1)/power $(1)/activity $(1)/layout
+	for part in $(filter-out $(2),$(POWER_INPUTS)); do ln -s $(abspath $(SIGNOFF_OUT))/$$part $(1)/$$part; done
+endef
+
+# instances.tsv without its leakage column, and activity.tcl cut short
+power-breakdown-selftest:
+	$(call power_selftest_inputs,$(POWER_SELFTEST)/no_leakage,power/instances.tsv)
+	cut -f 1-4,6 $(SIGNOFF_OUT)/power/instances.tsv > $(POWER_SELFTEST)/no_leakage/power/instances.tsv
+	$(CHECKS_EXPECT_FAILURE) $(POWER_SELFTEST)/no_leakage.log \
+	  '^FAIL power_breakdown: .*instances.tsv has no column leakage_w' \
+	  $(POWER_BREAKDOWN) $(POWER_SELFTEST)/no_leakage --out $(POWER_SELFTEST)/no_leakage.rst
+	$(call power_selftest_inputs,$(POWER_SELFTEST)/cut_activity,activity/activity.tcl)
+	head -n 20000 $(SIGNOFF_OUT)/activity/activity.tcl > $(POWER_SELFTEST)/cut_activity/activity/activity.tcl
+	$(CHECKS_EXPECT_FAILURE) $(POWER_SELFTEST)/cut_activity.log \
+	  '^FAIL power_breakdown: .*activity.tcl is cut short' \
+	  $(POWER_BREAKDOWN) $(POWER_SELFTEST)/cut_activity --out $(POWER_SELFTEST)/cut_activity.rst
