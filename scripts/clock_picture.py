@@ -44,6 +44,12 @@ registers = table("registers.tsv")
 cells = {row["name"]: row for row in table("cells.tsv")}
 macros = table("macros.tsv")
 source = dict(line.split(" ", 1) for line in read("source.txt"))
+
+# The database is named from the repository root, so pictures of any checkout read alike
+root = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
+database = os.path.abspath(source["database"])
+if database.startswith(root + os.sep):
+    source["database"] = os.path.relpath(database, root)
 for row in registers:
     row["path"] = row["path"].split()
     row["slow"] = float(row["slow"])
