@@ -123,17 +123,54 @@ The TopMetal1 pin shapes are the ends of the vertical straps, 2.2 x 1.64 um,
 at the north and south edges.
 
 The static drop may reach 2% of the supply on each rail, and the chip grid's
-drop counts against the same 2% (specification, Power grid). Run r11 measured
-the block's own drop at sign-off, fed ideally at its TopMetal2 pin shapes:
-0.123% (1.47 mV) on VDD and 0.109% (1.31 mV) on VSS at the typical corner.
-That leaves 1.87% on VDD and 1.89% on VSS for the chip grid up to the block's
-pins.
+drop counts against the same 2% (specification, Power grid). Run r12 measured
+the block's own drop at sign-off, fed ideally at its TopMetal2 pin shapes, at
+sign-off's power with capture running: 0.123% (1.47 mV) on VDD and 0.119%
+(1.43 mV) on VSS at the typical corner (r11, without capture: 0.123% and
+0.109%). Scaled in proportion to the estimated 81 mW (next section), the drop
+on VDD would be about 0.14%, which leaves more than 1.85% for the chip grid up
+to the block's pins.
 
-At the sustained workload of the testbench, with requests at the full rate,
-the block draws 83.6 mW at the typical corner (run r11), of which 38.1 mW is in
-the eight SRAMs and 16.0 mW in the clock trees. The activity comes from a
-simulation without cell delays, so glitch power is left out. Four instances
-draw about 334 mW.
+Power consumption
+-----------------
+
+Power is measured at the typical corner on the routed layout with extracted
+wires, over the same 32.28 us window of the testbench's workload run, at three
+operating points. The activity comes from a simulation of the final netlist
+without cell delays, so glitch power is left out.
+
+.. list-table:: Power at the typical corner (mW), release layout, run r12
+   :header-rows: 1
+
+   * - operating point
+     - sign-off's timer
+     - estimate with the Liberty's conditions
+   * - points at the full rate while bursts are captured (the signed-off
+       figure)
+     - 70.94
+     - 81.27
+   * - points at the full rate, no capture
+     - 83.56
+     - 77.16
+   * - idle: both clocks running, registers programmed, no request or strobe
+     - 15.84
+     - 11.95
+
+The first column is sign-off's power check. The signed-off figure is the first
+row, from ``signoff run signoff/jalori_rtb.toml --record`` in run r12. The
+other two rows are the same check on the other stretches of the same run
+(``make operating-points``, which sets ``-D power_workload``), on the same
+layout and window.
+
+The timer weighs each condition of a cell's internal power by the product of
+its pins' duties. Each SRAM port's enables are one net, so it counts a port
+enabled in a share d of the cycles as d squared, and it adds the scan
+flip-flops' unconditioned clock-pin energy in every state. The second column
+corrects both from the Liberty tables (``make power-breakdown``). It is an
+estimate, and it is the better figure for the chip's budget. With capture the
+block draws about 81 mW, and four instances about 325 mW. Of that, about
+40 mW is SRAM access (28.7 mW of reads and 11.7 mW of writes) and 16.0 mW
+the clock trees. Where the power goes is recorded in ``runs/r12_power_baseline.rst``.
 
 Clocks
 ------

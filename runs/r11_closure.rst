@@ -595,6 +595,14 @@ So they still do not pay back in hold buffers or setup margin, but the cost
 that kept them out of this release has shrunk from 98 hold buffers at the tree
 step to 13 through global route, for half the skew.
 
+Correction from run r12: the global-route counts above come from the
+``RSZ-0032`` lines of the log, which restart their count between repair
+passes. Counting the ``hold*`` instances in the databases gives 430 hold
+buffers added at global route in the baseline and 451 with the changes, so the
+two steps insert 1,008 and 1,013 (5 more, not 13). The delivered r11 layout
+holds 1,080, since the ECO adds 72. Trial r11c also costs about 0.65 mW more
+clock-network power at the typical corner (``runs/r12_power_baseline.rst``).
+
 Not checked
 ~~~~~~~~~~~
 

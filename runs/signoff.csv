@@ -1,5 +1,5 @@
 name,figure,value
-jalori_rtb,bench_cycles,7470
+jalori_rtb,bench_cycles,8358
 jalori_rtb,bench_cycles_per_point,8
 jalori_rtb,bench_latency_cycles,27
 jalori_rtb,bench_sustained_end_ns,74055
@@ -14,7 +14,7 @@ jalori_rtb,hold_slack_ns,0.055772
 jalori_rtb,latency_spread_cycles,0
 jalori_rtb,max_delays_ns,25
 jalori_rtb,period_ns,10
-jalori_rtb,power_mw,83.5586
+jalori_rtb,power_mw,70.9374
 jalori_rtb,setup_slack_ns,0.734542
 jalori_rtb,synth_cells,43514
 jalori_rtb,timed_endpoints,27193

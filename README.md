@@ -15,6 +15,22 @@ here on an RTL change needs a reason from a report, a review or a failing
 test, written in its commit and in its run record (`runs/r08_rtl_freeze.rst`).
 No RTL file has changed since.
 
+## Release 1.0.1
+
+Its layout is release 1.0's. Run r12 rebuilt it from a clean clone with an
+empty build folder, and every stage wrote r11's database except global route,
+whose database differs only in data that neither its DEF nor its netlist
+carries. The final database, DEF, netlist and views are r11's byte for byte,
+and the GDS differs only in its date records.
+
+What changed is the power baseline. The workload run now captures bursts at
+the full ADC rate while it requests points at the full rate, so sign-off's
+power figure includes the SRAM writes and the capture path. The run record
+`runs/r12_power_baseline.rst` gives three operating points, where the power
+goes, and candidates for the power recovery. The release run (`make signoff
+SIGNOFF_FLAGS=--release` on a checkout of the release commit) is recorded in
+the commit after it.
+
 ## Release 1.0
 
 **Release commit: 1e703dd.** Its checkout was built from an empty build
@@ -27,7 +43,8 @@ bars and the own checks on that layout:
     SIGNOFF PASS jalori_rtb: 31 passed; not applicable: frozen, levels, faults
 
 with `signoff/pending` empty and every own check passing (`VERDICT: PASS`).
-Commits after 1e703dd change only documents and records.
+Commits after 1e703dd up to release 1.0.1 change the bench, documents,
+records and scripts outside the flow.
 
 The hand-off is the GDS (`make views` writes it to `build/flow/views/jalori_rtb.gds`,
 with the netlist, SPEF and SDC beside it; none of them is committed), the LEF
@@ -57,14 +74,16 @@ Not checked in the release run, with the reason:
 
 ## Targets
 
-Figures from the release layout, run r11 (`signoff run signoff/jalori_rtb.toml
--j 8 --record` and `make own-checks` on the clean rebuild of 04e9cdb; the
-release run gave the same verdict on the same layout).
+Figures from the release layout. Run r11 (`signoff run signoff/jalori_rtb.toml
+-j 8 --record` and `make own-checks` on the clean rebuild of 04e9cdb) gave the
+layout figures, and run r12 (the same command on a clean rebuild that wrote the
+same layout, with the bench of release 1.0.1) repeated every one of them and
+gave the power figures.
 
 | target (specification) | measured | run |
 |---|---|---|
-| one point every 8 cycles (12.5 M points/s) | 8 cycles (`bench_cycles_per_point`) | r11 |
-| fixed latency, at most 30 cycles | 27 cycles for every point, every run; also on both netlists (gatesim 18 of 18) | r11 |
+| one point every 8 cycles (12.5 M points/s) | 8 cycles (`bench_cycles_per_point`), with capture running | r12 |
+| fixed latency, at most 30 cycles | 27 cycles for every point, every run; also on both netlists (gatesim 18 of 18) | r12 |
 | about 33,000 cells at synthesis | 35,117 logic cells (43,514 with buffers), DISTANCE_UNITS 3; 48,673 placed cells after routing | r11 |
 | setup at the slow corner, 0.3 ns uncertainty, 5% OCV | +0.735 ns (a `seq_valid` port path; r10: +0.331) | r11 |
 | hold at every corner, 0.05 ns uncertainty | +0.056 ns (fast corner, an SRAM `A_ADDR` pin; r10: +0.037) | r11 |
@@ -72,8 +91,8 @@ release run gave the same verdict on the same layout).
 | port budgets (ADC 4.0, sequencer 4.5, uplink 5.0, AXI 8.0 ns) | in the SDC; sdc, constrained, exceptions and port skew pass | r11 |
 | outline 1.6:1, long side south, 53% utilization; locked die area 5.70 to 5.72 mm2, aspect 1.584 to 1.616 | die 3,024.48 x 1,890.00 um, 5,716,267 um2, 1.6003:1; 53.4% routed (0.7803 mm2 of cells without fill, 2.1133 mm2 of SRAM, 5.4227 mm2 of core) | r11 |
 | signals on Metal1 to Metal5 | Metal2 to Metal5, routing check passes | r11 |
-| grid on Metal5, TopMetal1, TopMetal2; static IR within 2% | grid passes; 0.123% (1.47 mV) static drop on VDD, 0.109% on VSS, fed at the TopMetal2 pins | r11 |
-| power (sustained workload, typical corner) | 83.6 mW, of which 38.1 mW in the SRAMs and 16.0 mW in the clock | r11 |
+| grid on Metal5, TopMetal1, TopMetal2; static IR within 2% | grid passes; 0.123% (1.47 mV) static drop on VDD, 0.119% on VSS at sign-off's power, fed at the TopMetal2 pins | r12 |
+| power (workload `+test=workload`: points at the full rate while bursts are captured, typical corner) | 70.9 mW by sign-off's timer (24.9 mW SRAMs, 21.7 mW registers, 16.0 mW clock network); 81.3 mW estimated with the Liberty's conditions (below). Without capture 83.6 mW (r11's figure), idle 15.8 mW (`make operating-points`) | r12 |
 | no data-path register drives more than 16 sinks | 16 at most (own check) | r11 |
 | SRAM clock about 0.5 ns ahead of its registers | 0.355 to 0.547 ns at slow on the extracted wires (own check, window 0.3 to 0.7) | r11 |
 | core_clk and cfg_clk trees within 100 ps | +0.019 ns at slow, +0.010 ns at fast (own check); insertion 2.865 ns at slow and 1.164 ns at fast (core_clk mean) | r11 |
@@ -81,26 +100,43 @@ release run gave the same verdict on the same layout).
 | slew and load limits at every corner | met; worst 0.472 ns on an SRAM `A_DIN` (limit 0.595) and 289.9 fF (limit 300) at slow | r11 |
 | read-data register beside its SRAM pin | 75 um at most from its `B_DOUT` pin (r10: 749 um); the ECO's read-data rule found none | r11 |
 | equivalence, structure, crossings | pass | r11 |
-| coverage 90%, mutants 85% of 30 and 70% of 20 | 100% of lines, 99.5% of branches; 100% of both mutant classes (30 of 30, 20 of 20) | r11, CI |
+| coverage 90%, mutants 85% of 30 and 70% of 20 | 100% of lines, 99.5% of branches; 100% of both mutant classes (30 of 30, 20 of 20) | r12, CI |
 | DRC and LVS | both pass (DRC: the kit's main rules, 590 rules; the extra rules left out) | r11 |
 | scan: eight chains, shifted through on the final netlist | 703 to 707 flops a chain, all eight shift (own check) | r11 |
 | hand-off views agree with the layout | `[[rebuilt]]`: committed LEF and both Liberty files equal the built ones; ports, size, corners and pin order agree (own checks) | r11 |
-| clean rebuild reproduces the layout | r10b, a clean rebuild of r10's flow, wrote the same database as r10 at every stage and gave the same sign-off figures | r10b |
+| clean rebuild reproduces the layout | r10b and r12, clean rebuilds of r10's and r11's flows, wrote the same final database as the run they repeat and gave the same layout figures (r12's global-route database differs in data that its DEF and netlist do not carry) | r10b, r12 |
 
 Closed: the specification, interface, integration notes and review table;
 the full RTL, frozen at e943162; the testbench and reference model, with no
-surviving mutant; the constraints for both modes; the locked outline; the
-floorplan, grid, scan, placement (read-data registers at their SRAM pins),
-clock trees, routing and a post-route ECO that reroutes only the nets it
-changes; the hand-off views, committed and held to the layout by sign-off; the
-pin tables and pin-order check; a clean rebuild signed off with the verdict
-SIGNOFF PASS and nothing pending; every own check; coverage in CI.
+surviving mutant, and a workload that captures while it beamforms; the
+constraints for both modes; the locked outline; the floorplan, grid, scan,
+placement (read-data registers at their SRAM pins), clock trees, routing and a
+post-route ECO that reroutes only the nets it changes; the hand-off views,
+committed and held to the layout by sign-off; the pin tables and pin-order
+check; clean rebuilds that reproduce the layout; the power baseline at three
+operating points, where the power goes, and the candidates for the power
+recovery (`runs/r12_power_baseline.rst`); release 1.0 signed off with the
+verdict SIGNOFF PASS and nothing pending, and r12 signed off with SIGNOFF PASS
+on the same layout; every own check; coverage in CI.
 
-Open: parts extra0 and extra4 of the kit's extra DRC rules on the released
-layout (above). The core_clk register skew is
-0.636 ns at slow; its causes and a set of tree changes that halve it are
-recorded in `runs/r11_closure.rst`, and the changes are not in this release,
-since through global route they did not pay back in hold buffers or setup.
+Open:
+
+* tool: sign-off's power figure weighs each condition of a cell's internal
+  power by the product of its pins' duties, and adds the scan flip-flops'
+  unconditioned clock-pin energy in every state. Each SRAM port's enables are
+  one net, so the timer counts a port enabled in a share d of the cycles as d
+  squared. With capture running it gives 70.9 mW where the Liberty's
+  conditions give about 81.3 mW (SRAMs +16.0 mW, register clock pins
+  -5.7 mW). No check fails on it, since power has no bar, so there is no
+  pending row. `make power-breakdown` gives the estimate beside sign-off's
+  figure, and the power recovery should be judged on both;
+* parts extra0 and extra4 of the kit's extra DRC rules on the released layout
+  (above);
+* the core_clk register skew is 0.636 ns at slow; its causes and a set of tree
+  changes that halve it are recorded in `runs/r11_closure.rst`. They are not
+  in the release: through global route they did not pay back in hold buffers
+  or setup, and they cost about 0.65 mW of clock power
+  (`runs/r12_power_baseline.rst`).
 
 ## Layout of the repository
 
@@ -138,5 +174,7 @@ OpenROAD and Yosys (`read_slang`), Verilator, Icarus Verilog, KLayout, Python
 | `make views` | hand-off views: GDS, LEF, Liberty at slow and fast (a session each), netlist, SPEF, SDC |
 | `make own-checks` | the project's own checks on the latest database (outline, fanout, clock trees, scan, four-state reset, SRAM resets, views, pin order); `make own-checks-selftest` shows each failing on a bad input |
 | `make pin-table` | `doc/pins.rst` from the LEF of `make views` |
+| `make operating-points` | sign-off's power check at three operating points of the workload run (with capture, points only, idle) on the built layout, and their table (`build/power/operating_points.rst`) |
+| `make power-breakdown` | where the power of a sign-off power run goes (`SIGNOFF_OUT=`, default the whole run's folder): groups, SRAM ports, units, clock trees and gates, register clock pins, hold and repair buffers, and the estimate with the Liberty's conditions (`build/power/breakdown.rst`) |
 | `make clock-picture` | register clock arrival at slow drawn over the die, and a table by group (`build/checks/clock_picture`) |
 | `make signoff` | everything from a clean checkout to GDS and the views, then the whole sign-off and the own checks; `SIGNOFF_FLAGS=--release` for the release bars |
