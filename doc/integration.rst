@@ -240,9 +240,9 @@ back-pressure. The shortest spacing of requests and the rule for a request that
 comes too early are given in the interface document, section Points.
 
 The gate-level simulations of sign-off's ``gatesim`` check show this cycle for
-cycle on both netlists. In run r11 (``signoff run signoff/jalori_rtb.toml -j 8
---record`` on the r11 layout) and in the release run on the same layout it
-passed 18 of 18 items:
+cycle on both netlists. In run r12 (``signoff run signoff/jalori_rtb.toml -j 8
+--record`` on the release layout, with the bench of release 1.0.1) it passed
+18 of 18 items, as in r11 and the release run of 1.0:
 
 .. list-table::
    :header-rows: 1
@@ -250,7 +250,7 @@ passed 18 of 18 items:
    * - netlist
      - bench runs
      - register start values
-     - r11
+     - r12
    * - synthesized (``1_2_yosys.v`` of synthesis)
      - the testbench's nine runs: workload, random, boundaries, capture,
        resets, axi, spacing, model, discards
@@ -266,9 +266,9 @@ every run is made four times, once for each set of start values, 72
 simulations in all. In each the testbench compares ``up_valid``, ``up_tag``,
 ``up_sample`` and the AXI4-Lite outputs with its expected values on every
 cycle, fails on any latency other than 27 cycles and ends with ``BENCH PASS``.
-All 72 simulations of the release run printed ``FIGURE latency_cycles 27``. The
-workload run, for example, accepted 400 points and checked 7,467 cycles on
-each netlist.
+All 72 simulations of run r12 printed ``FIGURE latency_cycles 27``. The
+workload run, for example, accepted 400 points while it captured four bursts,
+and checked 8,355 cycles on each netlist.
 
 Timing corners
 --------------

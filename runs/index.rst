@@ -176,7 +176,7 @@ and its ``record`` check compares later runs with it.
      - r11_closure.rst
    * - r12 clean rebuild of r11's layout, workload with capture (release 1.0.1)
      - 14acbe1, bench ee18b6d
-     - GDS, whole sign-off run (recorded), SIGNOFF PASS
+     - GDS, whole sign-off run (recorded), SIGNOFF PASS; release run
      - +0.735 (sign-off)
      - 0
      - +0.056 (sign-off)

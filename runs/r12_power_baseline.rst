@@ -596,6 +596,19 @@ Savings are estimated at the sign-off workload on the estimate's basis
      - RTL
      - SRAM lead and hold; the macro's real idle cost is not in its model
 
+Release 1.0.1
+-------------
+
+``make signoff SIGNOFF_FLAGS=--release`` on a clean checkout of 40294a3, the
+commit that records r12 (the r12 clone with its build folder), from 00:05 to
+00:25: every flow stamp was up to date, so no stage was redone, and the views
+were written again and equal the committed ones::
+
+    SIGNOFF PASS jalori_rtb: 31 passed; not applicable: frozen, levels, faults
+    VERDICT: PASS
+
+``signoff/pending`` is empty. The record check passed on all 22 figures.
+
 Extra DRC rules on the released GDS
 -----------------------------------
 

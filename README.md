@@ -17,19 +17,25 @@ No RTL file has changed since.
 
 ## Release 1.0.1
 
-Its layout is release 1.0's. Run r12 rebuilt it from a clean clone with an
-empty build folder, and every stage wrote r11's database except global route,
-whose database differs only in data that neither its DEF nor its netlist
-carries. The final database, DEF, netlist and views are r11's byte for byte,
+**Release commit: 40294a3.** Its layout is release 1.0's. Run r12 rebuilt it
+from a clean clone with an empty build folder, and every stage wrote r11's
+database except global route, whose database differs only in data that
+neither its DEF nor its netlist carries. The final database, DEF, netlist and views are r11's byte for byte,
 and the GDS differs only in its date records.
 
 What changed is the power baseline. The workload run now captures bursts at
 the full ADC rate while it requests points at the full rate, so sign-off's
 power figure includes the SRAM writes and the capture path. The run record
 `runs/r12_power_baseline.rst` gives three operating points, where the power
-goes, and candidates for the power recovery. The release run (`make signoff
-SIGNOFF_FLAGS=--release` on a checkout of the release commit) is recorded in
-the commit after it.
+goes, and candidates for the power recovery. The release was signed off with
+`make signoff SIGNOFF_FLAGS=--release` on a clean checkout of 40294a3 (the
+r12 clone with its build folder), which redid no stage (every flow stamp up to
+date) and ran the release bars and the own checks:
+
+    SIGNOFF PASS jalori_rtb: 31 passed; not applicable: frozen, levels, faults
+
+with `signoff/pending` empty and every own check passing (`VERDICT: PASS`).
+Commits after 40294a3 change only documents and records.
 
 ## Release 1.0
 
@@ -46,6 +52,8 @@ with `signoff/pending` empty and every own check passing (`VERDICT: PASS`).
 Commits after 1e703dd up to release 1.0.1 change the bench, documents,
 records and scripts outside the flow.
 
+## Hand-off
+
 The hand-off is the GDS (`make views` writes it to `build/flow/views/jalori_rtb.gds`,
 with the netlist, SPEF and SDC beside it; none of them is committed), the LEF
 abstract and the Liberty views at slow (1.08 V, 125 C) and fast (1.32 V,
@@ -55,7 +63,7 @@ edge that accepts `seq_valid` to the edge that presents `up_valid`, the same
 for every point (interface document, Points); sign-off's `gatesim` shows it on
 the synthesized and the routed netlists.
 
-Not checked in the release run, with the reason:
+Not checked in either release run, with the reason:
 
 * the kit's extra DRC rules. The configuration leaves them out
   (`[decks] extra_rules = false`), as a release of over 10,000 cells leaves
@@ -116,8 +124,8 @@ committed and held to the layout by sign-off; the pin tables and pin-order
 check; clean rebuilds that reproduce the layout; the power baseline at three
 operating points, where the power goes, and the candidates for the power
 recovery (`runs/r12_power_baseline.rst`); release 1.0 signed off with the
-verdict SIGNOFF PASS and nothing pending, and r12 signed off with SIGNOFF PASS
-on the same layout; every own check; coverage in CI.
+verdict SIGNOFF PASS and nothing pending, and release 1.0.1 on the same
+layout with the same verdict; every own check; coverage in CI.
 
 Open:
 
