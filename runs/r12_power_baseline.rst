@@ -78,7 +78,7 @@ two figures that the bench change moves::
 
 Setup (+0.73454 ns), hold (+0.055772 ns), areas, wire length and every other
 recorded figure equal r11's. The power report was read before recording (next
-section), and the run was then repeated with ``--record``:
+section), and the run was then repeated with ``--record``::
 
     SIGNOFF PASS jalori_rtb: 30 passed; not applicable: frozen, levels, faults, record
 
@@ -543,13 +543,13 @@ Savings are estimated at the sign-off workload on the estimate's basis
      - changes
      - risks
    * - Leaf clock buffers of ``sg13g2_buf_4`` in place of ``sg13g2_buf_8``
-       (all 1,810 tree buffers are ``buf_8``; about 640 leaf buffers toggle,
-       each 6.7 uW internal), and smaller dummy loads (83 ``buf_8`` loads,
-       0.60 mW)
-     - 2 to 3
-     - flow (``CTS_BUF_LIST``, or a resize of the leaves after the tree)
-     - clock slew (112 ps worst of 150 ps at typical), longer insertion, skew
-       and so hold buffers, the SRAM lead window of 0.3 to 0.7 ns
+       (all 1,810 tree buffers are ``buf_8``), and smaller dummy loads (83
+       ``buf_8`` loads, 0.60 mW)
+     - about 3.4 (what-if below)
+     - flow (a resize of the leaves after the tree, with a slew guard)
+     - clock slew over 150 ps at typical behind two register-file leaves
+       unless they stay ``buf_8``; fast hold 8 ps thinner; SRAM lead 15 to
+       26 ps longer
    * - Clock gates on the capture's sample, pair and word registers (about
        800 of its 1,054 registers, all on no gate today), opened on the
        registered strobe and the two write cycles after it
@@ -596,6 +596,28 @@ Savings are estimated at the sign-off workload on the estimate's basis
      - RTL
      - SRAM lead and hold; the macro's real idle cost is not in its model
 
+The first candidate was checked by a what-if on r12's final database with
+sign-off's SPEF and activity, in scratch sessions that wrote nothing back. It
+reproduced sign-off's 15.99 mW of clock network and 70.94 mW in all, then
+swapped 922 leaf buffers (every load a clock pin or a dummy load) to
+``sg13g2_buf_4`` and the 83 ``buf_8`` dummy loads to ``sg13g2_buf_1`` with the
+extracted wires kept. The clock network fell to 12.57 mW (-3.42 mW): 2.42 mW
+in the 709 leaves that toggle, 0.51 mW in the dummy loads and 0.49 mW in the
+buffers above them, which now drive less pin capacitance. The worst register
+clock slew at typical rose from 112.4 to 174.5 ps, over the 150 ps limit, at
+two leaves behind register-file gates that stay closed in the workload. With
+those two kept as ``buf_8`` it is 110.6 ps and the saving is the same. Core_clk
+insertion grows by 15 ps at typical and 26 ps at slow, skew shrinks slightly,
+setup improves, and hold at fast falls from +0.056 to +0.048 ns. All of it is
+an estimate: the footprints change, and fill, routing, extraction and sign-off
+on a changed layout were not run.
+
+The SRAM accesses themselves, 28.7 mW of reads and 11.7 mW of writes on the
+estimate, follow from the architecture: each term reads one word, and each
+strobe writes one word in every bank, because a word holds three samples and
+is written again at every second sample so that each interpolation pair lies
+in one word. No candidate above changes them at this workload.
+
 Release 1.0.1
 -------------
 
@@ -624,8 +646,10 @@ Not checked
 -----------
 
 * Glitch power: the activity comes from a simulation without cell delays.
-* Power at the slow and fast corners. Leakage is 0.02 mW at the typical
-  corner and much larger at the slow one.
+* Power at the slow and fast corners. Sign-off measures the typical corner
+  only.
+* The SRAM's cost of an idle clock edge on silicon. Its Liberty gives 0 pJ, and
+  the figures above rest on that model.
 * Joint states of SRAM pins other than the enables, and of register pins: the
   estimates weigh those as independent too.
 * Every candidate above. Each saving is an estimate from this run's tables.
