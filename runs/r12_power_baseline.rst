@@ -640,7 +640,22 @@ configured run as before (``--only drc`` from a copy of the configuration with
 ``extra_rules = true`` and ``patience = 12``, on r11's build folder, from
 22:23). The run repeats the other parts too: extra1, extra2, extra3 and
 extra5 found nothing again (9 to 25 minutes each), and neither did the main
-rules. extra0 and extra4 were still running when this record was written.
+rules.
+
+.. list-table:: extra0 and extra4 on the released GDS
+   :header-rows: 1
+
+   * - part
+     - result
+     - time
+   * - extra0
+     - 0 errors on its 194 rules (``Number of DRC errors for maximum rule
+       set: 0``)
+     - 4 h 21 min (15,679 s), ended 02:44
+   * - extra4
+     - not ended, no result
+     - had run 5 h 05 min on one thread when the record was written (03:28);
+       the run ends with the session
 
 Not checked
 -----------

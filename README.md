@@ -68,12 +68,11 @@ Not checked in either release run, with the reason:
 * the kit's extra DRC rules. The configuration leaves them out
   (`[decks] extra_rules = false`), as a release of over 10,000 cells leaves
   them out. Run outside the configured run (`--only drc` from a copy of the
-  configuration with the extra rules on) on the released GDS of r11, parts
-  extra1, extra2, extra3 and extra5 found nothing; extra0 and extra4 take
-  hours on one thread each and had not ended when this was written. On r10's
-  GDS extra0 found nothing after 4 h 30 min, and extra4 had run 4 h 50 min
-  without ending (`runs/r11_closure.rst`). extra0 and extra4 on the released
-  layout stay open;
+  configuration with the extra rules on) on the released GDS, parts extra0
+  (4 h 21 min on one thread), extra1, extra2, extra3 and extra5 found nothing
+  (`runs/r12_power_baseline.rst`). extra4 had run 5 h 05 min on one thread
+  without ending when this was written, as it had run 4 h 50 min on r10's GDS
+  (`runs/r11_closure.rst`). extra4 on the released layout stays open;
 * DRC density (the run notes it was not checked), and the inside of the kit's
   SRAM macros, which DRC and LVS take as black boxes;
 * a Liberty view at the typical corner (timing there is signed off, but not
@@ -138,8 +137,7 @@ Open:
   -5.7 mW). No check fails on it, since power has no bar, so there is no
   pending row. `make power-breakdown` gives the estimate beside sign-off's
   figure, and the power recovery should be judged on both;
-* parts extra0 and extra4 of the kit's extra DRC rules on the released layout
-  (above);
+* part extra4 of the kit's extra DRC rules on the released layout (above);
 * the core_clk register skew is 0.636 ns at slow; its causes and a set of tree
   changes that halve it are recorded in `runs/r11_closure.rst`. They are not
   in the release: through global route they did not pay back in hold buffers
