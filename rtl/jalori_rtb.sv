@@ -157,6 +157,7 @@ module jalori_rtb #(
   ) u_point (
     .clk              (core_clk),
     .rst_n            (point_rst_n),
+    .scan_en          (scan_en),
     .seq_x            (seq_x),
     .seq_y            (seq_y),
     .seq_z            (seq_z),
@@ -189,6 +190,7 @@ module jalori_rtb #(
   rtb_capture u_capture (
     .clk              (core_clk),
     .rst_n            (core_rst_sync_n),
+    .scan_en          (scan_en),
     .counter_rst_n    (point_rst_n),
     .adc_data         (adc_data),
     .adc_strobe       (adc_strobe),
@@ -284,6 +286,8 @@ module jalori_rtb #(
 
     rtb_sample_bank u_bank (
       .clk           (core_clk),
+      .rst_n         (core_rst_sync_n),
+      .scan_en       (scan_en),
       .write_enable  (write_enable[b]),
       .write_address (write_address[b]),
       .write_data    (write_data[b]),

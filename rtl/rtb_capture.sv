@@ -4,9 +4,12 @@
 // sample, and each even sample completes a packed word of three. The words of
 // channels 0 to 7 are written in the cycle after the strobe register and those
 // of channels 8 to 15 one cycle later, so each bank port takes one write a cycle.
+// The sample, word and bank-port registers sit behind clock gates that open
+// only on the edges where they load.
 module rtb_capture (
   input  logic               clk,
   input  logic               rst_n,
+  input  logic               scan_en,
   input  logic               counter_rst_n,
   input  logic [159:0]       adc_data,
   input  logic               adc_strobe,
@@ -57,10 +60,30 @@ module rtb_capture (
   (* keep *) logic [1:0][1:0] upper_slot;
 
   // port registers
-  always_ff @(posedge clk) begin
+  // The sample registers load on the edge that registers the strobe, so their
+  // gate takes the strobe port itself. The upper half moves on one edge later.
+  logic sample_clk;
+  logic upper_clk;
+
+  rtb_clock_gate u_sample_gate (
+    .clk         (clk),
+    .enable      (adc_strobe),
+    .test_enable (scan_en),
+    .gated_clk   (sample_clk)
+  );
+
+  rtb_clock_gate u_upper_gate (
+    .clk         (clk),
+    .enable      (strobe),
+    .test_enable (scan_en),
+    .gated_clk   (upper_clk)
+  );
+
+  always_ff @(posedge sample_clk)
     adc_sample <= adc_data;
+
+  always_ff @(posedge upper_clk)
     upper_sample <= adc_sample[15:8];
-  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -177,14 +200,49 @@ module rtb_capture (
   end
 
   // last samples of each channel
-  always_ff @(posedge clk) begin
-    if (store_odd) begin
-      odd_sample <= adc_sample;
-    end
-    if (store_even) begin
-      even_sample[7:0] <= adc_sample[7:0];
+  logic odd_clk;
+  logic even_clk;
+  logic even_upper_clk;
+  logic store_even_late;
+
+  rtb_clock_gate u_odd_gate (
+    .clk         (clk),
+    .enable      (store_odd),
+    .test_enable (scan_en),
+    .gated_clk   (odd_clk)
+  );
+
+  rtb_clock_gate u_even_gate (
+    .clk         (clk),
+    .enable      (store_even),
+    .test_enable (scan_en),
+    .gated_clk   (even_clk)
+  );
+
+  always_ff @(posedge odd_clk)
+    odd_sample <= adc_sample;
+
+  always_ff @(posedge even_clk)
+    even_sample[7:0] <= adc_sample[7:0];
+
+  // upper channels, one cycle later
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      store_even_late <= 1'b0;
+    end else begin
+      store_even_late <= store_even;
     end
   end
+
+  rtb_clock_gate u_even_upper_gate (
+    .clk         (clk),
+    .enable      (store_even_late),
+    .test_enable (scan_en),
+    .gated_clk   (even_upper_clk)
+  );
+
+  always_ff @(posedge even_upper_clk)
+    even_sample[15:8] <= upper_sample;
 
   // We keep copies of the pointer for the write addresses, one for each half
   // of the banks, so that no copy drives more than 16 inputs. keep stops
@@ -212,7 +270,7 @@ module rtb_capture (
   // loads.
   for (genvar b = 0; b < 8; b++) begin : g_bank
     (* keep *) logic last_copy;
-    logic [1:0]  even_copy;
+    logic        port_clk;
     logic [3:0]  select_upper;
     logic [3:0]  select_lower;
     logic [29:0] lower_word;
@@ -224,21 +282,6 @@ module rtb_capture (
       end else begin
         last_copy <= last_sample;
       end
-    end
-
-    // Each half of the held upper sample has its own copy of the store strobe
-    for (genvar k = 0; k < 2; k++) begin : g_even
-      (* keep *) logic copy;
-
-      (* keep *) always_ff @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
-          copy <= 1'b0;
-        end else begin
-          copy <= store_even;
-        end
-      end
-
-      assign even_copy[k] = copy;
     end
 
     for (genvar g = 0; g < 4; g++) begin : g_group
@@ -259,15 +302,6 @@ module rtb_capture (
       assign select_lower[g] = lower_copy;
     end
 
-    always_ff @(posedge clk) begin
-      if (even_copy[0]) begin
-        even_sample[b + 8][4:0] <= upper_sample[b][4:0];
-      end
-      if (even_copy[1]) begin
-        even_sample[b + 8][9:5] <= upper_sample[b][9:5];
-      end
-    end
-
     // packed words
     assign lower_word = last_sample ? {10'd0, adc_sample[b], even_sample[b]} : {adc_sample[b], odd_sample[b], even_sample[b]};
     assign upper_word = {last_copy ? 10'd0 : upper_sample[b], odd_sample[b + 8], even_sample[b + 8]};
@@ -275,9 +309,19 @@ module rtb_capture (
     // SRAM port registers
     // An asynchronous reset here could move the SRAM pins inside their hold
     // time during a write. The selects are cleared by the reset instead, so
-    // these registers load zero at every edge while it is active.
-    always_ff @(posedge clk) begin
+    // these registers load zero at every edge while it is active. Address and
+    // data load only for a write and during the reset, and hold in between.
+    rtb_clock_gate u_port_gate (
+      .clk         (clk),
+      .enable      (write_now || select_upper[0] || !rst_n),
+      .test_enable (scan_en),
+      .gated_clk   (port_clk)
+    );
+
+    always_ff @(posedge clk)
       write_enable[b] <= write_now || select_upper[0];
+
+    always_ff @(posedge port_clk) begin
       write_address[b] <= select_upper[0] ? {1'b1, upper_slot[b/4], upper_index[b/4]} : select_lower[0] ? {1'b0, write_slot[b/4], word_index} : 10'd0;
       write_data[b][9:0] <= select_upper[1] ? upper_word[9:0] : select_lower[1] ? lower_word[9:0] : 10'd0;
       write_data[b][19:10] <= select_upper[2] ? upper_word[19:10] : select_lower[2] ? lower_word[19:10] : 10'd0;

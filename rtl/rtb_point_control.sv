@@ -9,6 +9,7 @@ module rtb_point_control #(
 ) (
   input  logic                    clk,
   input  logic                    rst_n,
+  input  logic                    scan_en,
   input  logic [15:0]             seq_x,
   input  logic [15:0]             seq_y,
   input  logic [15:0]             seq_z,
@@ -53,12 +54,20 @@ module rtb_point_control #(
   assign too_soon = |in_flight[INTERVAL-1:1];
   assign accept = seq_valid && !too_soon;
 
-  always_ff @(posedge clk) begin
-    if (accept) begin
-      point_x <= seq_x;
-      point_y <= seq_y;
-      point_z <= seq_z;
-    end
+  // The point and tag registers load only on an accepting edge
+  logic accept_clk;
+
+  rtb_clock_gate u_accept_gate (
+    .clk         (clk),
+    .enable      (accept),
+    .test_enable (scan_en),
+    .gated_clk   (accept_clk)
+  );
+
+  always_ff @(posedge accept_clk) begin
+    point_x <= seq_x;
+    point_y <= seq_y;
+    point_z <= seq_z;
   end
 
   // keep: synthesis would otherwise merge the taps with the equal strobe copies
@@ -135,11 +144,8 @@ module rtb_point_control #(
   assign up_valid = in_flight[LATENCY];
 
   // tags of the points in flight
-  always_ff @(posedge clk) begin
-    if (accept) begin
-      tag_ring[tag_write] <= seq_tag;
-    end
-  end
+  always_ff @(posedge accept_clk)
+    tag_ring[tag_write] <= seq_tag;
 
   // The read pointer is one-hot, so each of its bits selects one entry.
   always_comb begin

@@ -1,6 +1,8 @@
 // Sample bank: one two-port SRAM, port A written by the capture, port B read
 module rtb_sample_bank (
   input  logic        clk,
+  input  logic        rst_n,
+  input  logic        scan_en,
   input  logic        write_enable,
   input  logic [9:0]  write_address,
   input  logic [31:0] write_data,
@@ -48,9 +50,27 @@ module rtb_sample_bank (
     .B_BIST_BM   (32'd0)
   );
 
-  always_ff @(posedge clk) begin
-    read_data <= sram_data;
+  // The read-data register loads one edge after each read and holds otherwise
+  logic read_pending;
+  logic read_clk;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      read_pending <= 1'b0;
+    end else begin
+      read_pending <= read_enable;
+    end
   end
+
+  rtb_clock_gate u_read_gate (
+    .clk         (clk),
+    .enable      (read_pending),
+    .test_enable (scan_en),
+    .gated_clk   (read_clk)
+  );
+
+  always_ff @(posedge read_clk)
+    read_data <= sram_data;
 
   // Only an invalid slot is written and an invalid slot is never read, so
   // the two ports never meet on one word.
