@@ -157,3 +157,65 @@ plan as written.
      - ``scripts/check_sram_resets.py`` on runs r05 and r07 (416 registers,
        none with a live asynchronous reset); the ``resets`` run checks that the slots read
        invalid after a core reset
+
+The power recovery of release 1.1 was read against the requirements, the
+targets it keeps, how sign-off measures power and the released design. The
+plan was corrected for each case below before the work started.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 32 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - P1
+     - A missed power goal listed as pending makes the release run fail,
+       since a release allows nothing open, so "everything else met" could
+       not be shown that way.
+     - serious
+     - A missed goal stays as a pending row, and the release is then run
+       without ``--release``, ending SIGNOFF OPEN on that row alone.
+       ``runs/signoff.csv`` is recorded by a run of its own.
+     - the release 1.1 run and the README's list of what is open
+   * - P2
+     - Every candidate of run r12 carried out in full gives about 9 mW on the
+       estimate, with overlaps (dummy loads counted twice, gates over leaves
+       that a resize already shrank), against 8.2 mW needed for 10%.
+     - serious
+     - The total is stated, and a tree planned with fewer leaves and a short
+       trunk is the main lever beside new clock gates. A missed estimate
+       stays open as its own pending row (``power_estimate``).
+     - the run record of release 1.1: before-and-after tables against r12 on
+       both bases, and ``make check-power-estimate``
+   * - P3
+     - A power what-if on the clock-tree database lacks the hold buffers of
+       global route and the ECO and the extracted wires, and the breakdown
+       stops on gate nets that r12's activity does not know.
+     - serious
+     - Each trial is screened against the same what-if on r12's database of
+       the same stage, new gates take activity from a simulation of the new
+       netlist, and the decision is made on the routed layout with sign-off's
+       power check.
+     - the screening table in the run record of release 1.1
+   * - P4
+     - A shorter core_clk trunk that takes more than the 1.05 ns by which
+       core_clk's insertion exceeds cfg_clk's leaves cfg_clk late, and the
+       flow can only delay cfg_clk, so the 100 ps match between the trees
+       fails.
+     - serious
+     - cfg_clk's upper tree is planned together with core_clk's.
+     - ``make check-clock-tree`` at the slow and fast corners
+   * - P5
+     - A gate on the capture's sample registers enabled by the registered
+       strobe, or on the read-data registers enabled by the read enable, is
+       one edge late, because ``adc_data`` changes after every strobe and the
+       SRAM data arrive one edge after the read.
+     - serious
+     - Each gate's enable is timed to the edge on which its registers load:
+       the strobe port for the sample registers, the read enable delayed by
+       one cycle for the read-data registers.
+     - the testbench runs ``capture`` and ``workload``, and gatesim on both
+       netlists

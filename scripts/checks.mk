@@ -35,10 +35,11 @@ CLOCK_TREE_BAD_ODB ?= $(CHECKS_RESULTS)/3_3_place_gp.odb
   check-pin-order check-pin-order-selftest pin-table
 
 own-checks: check-outline check-fanout check-clock-tree check-scan check-xprop check-sram-resets check-views \
-  check-pin-order
+  check-pin-order check-power-estimate
 
 own-checks-selftest: check-floorplan-selftest check-fanout-selftest check-clock-tree-selftest check-scan-selftest \
-  check-xprop-selftest check-sram-resets-selftest check-views-selftest check-pin-order-selftest
+  check-xprop-selftest check-sram-resets-selftest check-views-selftest check-pin-order-selftest \
+  check-power-estimate-selftest
 
 # A selftest passes only when its check fails on the bad input with the expected verdict
 CHECKS_EXPECT_FAILURE = $(CHECKS_PYTHON) $(CHECKS_ROOT)/scripts/expect_failure.py
@@ -193,10 +194,23 @@ POWER_INPUTS := report.json power/power.tcl power/instances.tsv power/macro0.lib
   activity/activity.tcl layout/final.odb parasitics
 POWER_SELFTEST := $(CHECKS_ROOT)/build/power/breakdown_selftest
 
-.PHONY: power-breakdown power-breakdown-selftest
+.PHONY: power-breakdown power-breakdown-selftest check-power-estimate check-power-estimate-selftest
 
 power-breakdown:
 	$(POWER_BREAKDOWN) $(SIGNOFF_OUT) --out $(POWER_TABLES) --work $(POWER_WORK) $(if $(POWER_RUN),--run $(POWER_RUN))
+
+# Release 1.1's bar on the estimate: 10% below release 1.0.1's 81.27 mW (run r12)
+POWER_ESTIMATE_MAX ?= 73.1
+
+check-power-estimate:
+	$(POWER_BREAKDOWN) $(SIGNOFF_OUT) --out $(POWER_TABLES) --work $(POWER_WORK) $(if $(POWER_RUN),--run $(POWER_RUN)) \
+	  --max-estimate $(POWER_ESTIMATE_MAX)
+
+# The same folder against a bar of 1 mW
+check-power-estimate-selftest:
+	@mkdir -p $(POWER_SELFTEST)
+	$(CHECKS_EXPECT_FAILURE) $(POWER_SELFTEST)/low_bar.log '^FAIL power_estimate: .* above 1.00 mW' \
+	  $(POWER_BREAKDOWN) $(SIGNOFF_OUT) --out $(POWER_SELFTEST)/low_bar.rst --work $(POWER_SELFTEST) --max-estimate 1
 
 # Links to the inputs of SIGNOFF_OUT in folder $(1), less the part $(2)
 define power_selftest_inputs

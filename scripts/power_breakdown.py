@@ -1289,10 +1289,19 @@ def repair_tables(design, tracer, run_caption):
     return text
 
 
+ESTIMATE_CORRECTIONS = ["SRAM clock pins, each enabled cycle counted once",
+                        "register clock pins, unconditioned group as the default"]
+
+
+def estimate_value(design, report):
+    if any(name not in design.corrections for name in ESTIMATE_CORRECTIONS):
+        return None
+    return report["power_mw"] + sum(design.corrections[name] for name in ESTIMATE_CORRECTIONS)
+
+
 # The sign-off total with the clock pins weighed as the Liberty means them
 def estimate_table(design, report, run_caption):
-    names = ["SRAM clock pins, each enabled cycle counted once",
-             "register clock pins, unconditioned group as the default"]
+    names = ESTIMATE_CORRECTIONS
     missing = [name for name in names if name not in design.corrections]
     if missing:
         return ("No estimate with the Liberty's conditions is given, because the timer's weighting could not be "
@@ -1314,7 +1323,9 @@ def main():
     parser.add_argument("--run", help="run name for the captions (default: the folder)")
     parser.add_argument("--work", help="folder for the netlist dump (default: that of --out)")
     parser.add_argument("--openroad", default="openroad -exit -no_splash -threads 2")
+    parser.add_argument("--max-estimate", type=float, help="fail when the estimate exceeds this many mW")
     args = parser.parse_args()
+    estimate = None
     try:
         folder = os.path.abspath(args.folder)
         if not os.path.isdir(folder):
@@ -1358,6 +1369,7 @@ def main():
             repair_tables(design, tracer, caption),
         ]
         parts.insert(2, estimate_table(design, report, caption))
+        estimate = estimate_value(design, report)
         os.makedirs(os.path.dirname(os.path.abspath(args.out)), exist_ok=True)
         with open(args.out, "w") as handle:
             handle.write("\n".join(parts))
@@ -1365,6 +1377,16 @@ def main():
         print(f"FAIL power_breakdown: {failure}")
         sys.exit(1)
     print(f"PASS power_breakdown: {args.out}")
+    if args.max_estimate is None:
+        return
+    if estimate is None:
+        print("FAIL power_estimate: the timer's weighting could not be matched, so there is no estimate")
+        sys.exit(1)
+    print(f"FIGURE power_estimate_mw {estimate:.2f}")
+    if estimate > args.max_estimate:
+        print(f"FAIL power_estimate: {estimate:.2f} mW, above {args.max_estimate:.2f} mW")
+        sys.exit(1)
+    print(f"PASS power_estimate: {estimate:.2f} mW, at most {args.max_estimate:.2f} mW")
 
 
 if __name__ == "__main__":

@@ -122,6 +122,12 @@ workload = "$power_workload"
 from_ns = "sustained_start_ns"
 to_ns = "sustained_end_ns"
 
+# Release 1.1: at least 10% below release 1.0.1's 70.94 mW (run r12) at the
+# same workload and corner
+[[goal]]
+figure = "power_mw"
+max = 63.8
+
 # DRC runs the kit's main rules on every run. The extra rules are left out, as
 # a release of over 10,000 cells leaves them out: on this 5.6 mm2 die two of
 # their parts ran for over three hours (run r07) and did not end within a
@@ -142,3 +148,9 @@ built = "build/flow/views/jalori_rtb_slow.lib"
 [[rebuilt]]
 committed = "views/jalori_rtb_fast.lib"
 built = "build/flow/views/jalori_rtb_fast.lib"
+
+# Port A of every bank checked cycle by cycle, since a mistimed write of an unchanged word reaches no output
+[[extra_bench]]
+top = "capture_writes_tb"
+files = ["tests/capture_writes_tb.sv"]
+plusargs = ["+seed=1"]
