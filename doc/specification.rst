@@ -81,7 +81,7 @@ Units
      - 4
      - reset synchronizers, one per reset and clock
    * - ``rtb_clock_gate``
-     - DISTANCE_UNITS + 1, and the register file's
+     - one per gated register group (Clocks, resets and test)
      - wrapper of ``sg13g2_slgcp_1``
 
 Data flow
@@ -295,7 +295,44 @@ again (runs records, r08 to r10).
 
 Clock gates (``rtb_clock_gate`` around ``sg13g2_slgcp_1``, test enable on
 ``scan_en``) sit on the register-file write enables and on the distance units,
-lanes and sum, which are enabled only while a point is in flight.
+lanes and sum, which are enabled only while a point is in flight. Since release
+1.1 the registers that load in few cycles have gates too, each opened for
+exactly the edges on which its registers load:
+
+.. list-table::
+   :header-rows: 1
+
+   * - gate
+     - registers
+     - enable at the loading edge
+   * - ``u_capture.u_sample_gate``
+     - ADC sample registers (160)
+     - ``adc_strobe`` at the port, since they take ``adc_data`` on the edge
+       that registers the strobe
+   * - ``u_capture.u_upper_gate``
+     - upper half of the sample, one cycle later (80)
+     - the strobe register
+   * - ``u_capture.u_odd_gate``, ``u_even_gate``
+     - last odd and even samples (160 and 80)
+     - the odd and even store strobes
+   * - ``u_capture.u_even_upper_gate``
+     - even samples of channels 8 to 15 (80)
+     - the even store strobe, registered
+   * - ``u_capture.g_bank[b].u_port_gate``
+     - address and data of bank b's write port (40 each)
+     - a write of either half, or the core reset, so the pins hold between
+       writes and are zero after a reset as before
+   * - ``g_bank[b].u_bank.u_read_gate``
+     - read data of bank b (30 each, two bits are constant)
+     - the bank's read enable delayed by one cycle, since the SRAM data
+       arrive one edge after the read
+   * - ``u_point.u_accept_gate``
+     - point coordinates and tag ring (80)
+     - ``accept``, from ``seq_valid`` at the port
+
+A gate whose enable comes from an input port takes it within the port's budget
+(4.0 ns for ``adc_strobe``, 4.5 ns for ``seq_valid``). No gate has a timing
+exception.
 
 Each reset is asserted asynchronously and released through a two-stage
 ``rtb_reset_sync`` in its own domain, bypassed to the pin when ``test_mode`` is

@@ -970,9 +970,12 @@ def sram_tables(design, clock_sinks, workload_us, run_caption):
                     tied[name] = value
             if not enables:
                 fail(f"{inst}.{clock_pin}: no enable pin of its conditions is driven by logic")
-            if len({net for _, net in enables}) != 1:
-                fail(f"{inst}.{clock_pin}: its enables {', '.join(name for name, _ in enables)} are on several nets, "
-                     "so the edges cannot be sorted by kind from the activity")
+            # Layout repair can put a buffer on one enable pin's branch only, so
+            # the enables count as one signal when they share a driver behind buffers
+            sources = {driver_through_buffers(design, net) for _, net in enables}
+            if len(sources) != 1 or None in sources:
+                fail(f"{inst}.{clock_pin}: its enables {', '.join(name for name, _ in enables)} come from several "
+                     "drivers, so the edges cannot be sorted by kind from the activity")
             enable_duty = design.pin_activity(inst, enables[0][0])[1]
             enable_drivers.add(driver_through_buffers(design, enables[0][1]))
 
