@@ -25,13 +25,17 @@ export PLACE_DENSITY = 0.45
 export GPL_ROUTABILITY_DRIVEN = 0
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/post_global_place.tcl
 
-# Clock tree: Liberty's fanout limit of 8 holds on the tree too
-export CTS_CLUSTER_SIZE = 8
-export CTS_CLUSTER_DIAMETER = 60
-export CTS_BUF_DISTANCE = 100
-# The stock list puts sg13g2_buf_16 everywhere, which cost 0.087 mm2 in the first
-# tree; the middle sizes drive the tree's fanout of eight just as well.
-export CTS_BUF_LIST = sg13g2_buf_4 sg13g2_buf_8
+# Clock tree: Liberty's fanout limit of 8 holds on the tree too. The stock
+# list puts sg13g2_buf_16 everywhere, which cost 0.087 mm2 in the first tree;
+# the middle sizes drive the tree's fanout of eight just as well. Repeaters
+# every 100 um, clusters of 60 um and dummy loads made 1,810 buffers, most of
+# them repeaters and balancing rather than fanout. Repeaters every 250 um and
+# clusters of 100 um need a third fewer levels, and the dummy loads are left
+# out. CTS_ARGS replaces the separate CTS variables, so the fanout limit is
+# repeated here.
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -sink_clustering_size 8 \
+  -sink_clustering_max_diameter 100 -distance_between_buffers 250 \
+  -buf_list {sg13g2_buf_4 sg13g2_buf_8} -dont_use_dummy_load
 export SKIP_CTS_REPAIR_TIMING = 1
 # The SRAM clock pins leave the tree before it is built and come back on
 # buffers of their own afterwards (flow/pre_cts.tcl, flow/clock_tuning.tcl)

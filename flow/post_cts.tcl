@@ -3,6 +3,7 @@ set ::clock_tree_built 1
 read_sdc $::env(JALORI_FLOW_SDC)
 source $::env(JALORI_ROOT)/flow/clock_tuning.tcl
 source $::env(JALORI_ROOT)/flow/clock_leaves.tcl
+source $::env(JALORI_ROOT)/flow/clock_resize.tcl
 estimate_parasitics -placement
 repair_timing_helper
 detailed_placement
