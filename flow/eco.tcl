@@ -28,7 +28,7 @@ set block [ord::get_db_block]
 
 # Wires extracted with the flow's nominal rules, then scaled for each corner
 # as sign-off times them: maximum RC at the slow corner, minimum at the fast
-set rc_scale [dict create slow 1.11 fast 0.89]
+set rc_scale [dict create slow 1.12 fast 0.88]
 proc extract {name} {
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $::env(RCX_RULES)
@@ -187,6 +187,99 @@ while {abs($difference) > $balance_tolerance && $steps < 8} {
 puts [format "ECO trees: %d chain steps, core_clk - cfg_clk %.3f ns at slow, %.3f ns at fast" \
   $steps $difference [tree_means fast]]
 
+# 2a. Registers at ports. Sign-off wants each core_clk register that a port
+# reaches through logic within 0.5 ns of their mean arrival at the slow
+# corner. Since the capture's sample registers and the point registers sit
+# behind clock gates of their own, the output registers of the sum, behind the
+# lane gate, arrive 0.55 ns ahead of that mean (run r14's base). Registers
+# more than port_skew_target ahead get a buffer in front of their clock pins,
+# one round at a time.
+set port_skew_target 0.35
+proc pin_um {pin} {
+  lassign [[sta::sta_to_db_pin $pin] getAvgXY] ok x y
+  return [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]]
+}
+
+proc port_register_pins {} {
+  set block [ord::get_db_block]
+  set found [dict create]
+  foreach bterm [$block getBTerms] {
+    if {[regexp {clk|rst_n|^scan_en$|^test_mode$} [$bterm getName]]} continue
+    set net [$bterm getNet]
+    if {$net eq "NULL"} continue
+    set forward [expr {[$bterm getIoType] eq "INPUT"}]
+    set pending [list $net]
+    set seen [dict create]
+    while {[llength $pending]} {
+      set pending [lassign $pending net]
+      if {[dict exists $seen [$net getId]]} continue
+      dict set seen [$net getId] 1
+      foreach iterm [$net getITerms] {
+        if {$forward ? ![$iterm isInputSignal] : ![$iterm isOutputSignal]} continue
+        set inst [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        if {[[$inst getMaster] isBlock]} continue
+        if {[regexp {^sg13g2_s?df} $master]} {
+          dict set found [$inst getName] 1
+          continue
+        }
+        if {[regexp {lgcp} $master]} continue
+        foreach next [$inst getITerms] {
+          set next_net [$next getNet]
+          if {$next_net eq "NULL" || [$next_net getSigType] in {POWER GROUND}} continue
+          if {$forward ? [$next isOutputSignal] : [$next isInputSignal]} { lappend pending $next_net }
+        }
+      }
+    }
+  }
+  set pins {}
+  foreach name [dict keys $found] {
+    set pin [get_pins [string map {\\ ""} $name]/CLK]
+    if {[get_full_name [lindex [get_property $pin clocks] 0]] eq "core_clk"} { lappend pins $pin }
+  }
+  return $pins
+}
+
+set port_pins [port_register_pins]
+set port_buffers 0
+for {set round 1} {$round <= 3} {incr round} {
+  sta::worst_slack_cmd max
+  set arrivals [dict create]
+  set total 0.0
+  foreach pin $port_pins {
+    set arrival [corner_arrival $pin slow]
+    dict set arrivals $pin $arrival
+    set total [expr {$total + $arrival}]
+  }
+  set mean [expr {$total / [llength $port_pins]}]
+  set early [dict create]
+  dict for {pin arrival} $arrivals {
+    if {$arrival < $mean - $port_skew_target} {
+      dict lappend early [get_full_name [get_nets -of_objects $pin]] $pin
+    }
+  }
+  puts [format "ECO ports: round %d, %d core_clk registers at ports, mean %.3f ns at slow, %d more than %.2f ns ahead" \
+    $round [llength $port_pins] $mean [llength [concat {*}[dict values $early]]] $port_skew_target]
+  if {[dict size $early] == 0} break
+  dict for {net pins} $early {
+    set x 0.0
+    set y 0.0
+    foreach pin $pins {
+      lassign [pin_um $pin] px py
+      set x [expr {$x + $px / [llength $pins]}]
+      set y [expr {$y + $py / [llength $pins]}]
+    }
+    incr port_buffers
+    insert_buffer -buffer_cell sg13g2_buf_2 -load_pins $pins -location [list $x $y] \
+      -buffer_name eco_port_clock_${port_buffers}_ -net_name eco_port_clock_net_${port_buffers}_
+    # insert_buffer may add a number to the names it is given
+    set buffer [get_cells -quiet eco_port_clock_${port_buffers}_*]
+    if {[llength $buffer] != 1} { utl::error FLW 954 "ECO: no single buffer eco_port_clock_${port_buffers}_* after insert_buffer" }
+    [[[sta::sta_to_db_inst $buffer] findITerm X] getNet] setSigType CLOCK
+  }
+}
+puts "ECO ports: $port_buffers clock buffers in front of registers at ports"
+
 # A trial of the steps above alone stops here and writes nothing
 if {[info exists ::env(JALORI_ECO_TRIAL)] && $::env(JALORI_ECO_TRIAL) eq "trees"} {
   puts "ECO trial: stopped after the tree balance"
@@ -251,10 +344,6 @@ repair_timing -hold -hold_margin 0.06 -allow_setup_violations -max_buffer_percen
 # (flow/read_registers.tcl) the rule should find nothing. It stays as a guard,
 # because a read-data net over the load limit would otherwise reach sign-off.
 set sram_reach 200.0
-proc pin_um {pin} {
-  lassign [[sta::sta_to_db_pin $pin] getAvgXY] ok x y
-  return [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]]
-}
 set eco_buffers 0
 proc buffer_net {net master location why} {
   incr ::eco_buffers
@@ -332,13 +421,23 @@ legalize_changed $before_insts
 # SRAM halo, and legalization moves them out, up to 156 um in run r08's first
 # trial; there a buf_1 left beside bank 0's halo drove its A_DIN pin 0.735 ns
 # slow. The new nets are therefore estimated from placement and repaired once
-# more, with the same margins, and the cells this round changes legalized.
+# more, with a load margin of 35%, and the cells this round changes legalized.
 set placed_insts [dict create]
 foreach inst [$block getInsts] {
   dict set placed_insts [$inst getName] [[$inst getMaster] getName]
 }
 estimate_parasitics -placement
-repair_design -slew_margin 25 -cap_margin 25
+repair_design -slew_margin 25 -cap_margin 35
+# A new sg13g2_buf_1 may drive 0.3 pF at most, and a long net that step 4
+# split kept a buf_1 whose routed wire read 317 fF in run r14's second ECO.
+# The new buffers therefore start at sg13g2_buf_2 (0.6 pF).
+set small_buffers 0
+foreach inst [$block getInsts] {
+  if {[dict exists $before_insts [$inst getName]] || [[$inst getMaster] getName] ne "sg13g2_buf_1"} continue
+  $inst swapMaster [[ord::get_db] findMaster sg13g2_buf_2]
+  incr small_buffers
+}
+puts "ECO: $small_buffers new sg13g2_buf_1 made sg13g2_buf_2"
 legalize_changed $placed_insts
 
 # 6. Routing again, of the changed nets only. The extraction in step 1
