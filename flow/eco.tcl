@@ -280,6 +280,81 @@ for {set round 1} {$round <= 3} {incr round} {
 }
 puts "ECO ports: $port_buffers clock buffers in front of registers at ports"
 
+# 2b. SRAM clock lead. Each SRAM's clock pins sit on a buffer of their own
+# that flow/clock_tuning.tcl hangs about 0.5 ns ahead of the registers around
+# the SRAM, judged on placement estimates. Behind the read-data gates those
+# registers arrive later on the routed wires, and bank 1 led by 0.717 ns at
+# slow in run r14 (window 0.3 to 0.7 ns). An SRAM that leads by more than
+# sram_lead_high gets a buffer in front of its two clock pins.
+set sram_lead_high 0.62
+proc sram_registers {inst} {
+  set found [dict create]
+  set nets {}
+  foreach iterm [$inst getITerms] {
+    if {[regexp {^(A_ADDR|A_DIN|B_ADDR)\[|^(A_WEN|A_MEN|B_REN|B_MEN)$} [[$iterm getMTerm] getName]]} {
+      lappend nets [$iterm getNet]
+    }
+  }
+  set seen [dict create]
+  while {[llength $nets]} {
+    set nets [lassign $nets net]
+    if {$net eq "NULL" || [dict exists $seen [$net getId]]} continue
+    dict set seen [$net getId] 1
+    foreach iterm [$net getITerms] {
+      if {![$iterm isOutputSignal]} continue
+      set source [$iterm getInst]
+      set master [[$source getMaster] getName]
+      if {[regexp {^sg13g2_s?df} $master]} {
+        dict set found [$source getName] 1
+      } elseif {![regexp {^sg13g2_tie|^RM_IHPSG13_} $master]} {
+        foreach input [$source getITerms] {
+          if {[$input isInputSignal]} { lappend nets [$input getNet] }
+        }
+      }
+    }
+  }
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+    set nets [list [$iterm getNet]]
+    while {[llength $nets]} {
+      set nets [lassign $nets net]
+      foreach load [$net getITerms] {
+        if {![$load isInputSignal]} continue
+        set master [[[$load getInst] getMaster] getName]
+        if {[regexp {^sg13g2_s?df} $master]} {
+          dict set found [[$load getInst] getName] 1
+        } elseif {[regexp {^sg13g2_(buf|inv)_\d+$|^sg13g2_dlygate} $master]} {
+          lappend nets [[[$load getInst] findITerm [expr {[string match *inv* $master] ? "Y" : "X"}]] getNet]
+        }
+      }
+    }
+  }
+  return [lmap name [dict keys $found] { get_pins [string map {\\ ""} $name]/CLK }]
+}
+
+set sram_buffers 0
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  set name [string map {\\ ""} [$inst getName]]
+  set registers [sram_registers $inst]
+  for {set round 1} {$round <= 2} {incr round} {
+    sta::worst_slack_cmd max
+    set total 0.0
+    foreach pin $registers { set total [expr {$total + [corner_arrival $pin slow]}] }
+    set lead [expr {$total / [llength $registers] - [corner_arrival [get_pins $name/A_CLK] slow]}]
+    puts [format "ECO SRAM lead: %s %.3f ns ahead of %d registers at slow" $name $lead [llength $registers]]
+    if {$lead <= $sram_lead_high} break
+    incr sram_buffers
+    lassign [pin_um [get_pins $name/A_CLK]] x y
+    insert_buffer -buffer_cell sg13g2_buf_2 -load_pins [get_pins $name/?_CLK] -location [list $x $y] \
+      -buffer_name eco_sram_clock_${sram_buffers}_ -net_name eco_sram_clock_net_${sram_buffers}_
+    set buffer [get_cells -quiet eco_sram_clock_${sram_buffers}_*]
+    if {[llength $buffer] != 1} { utl::error FLW 955 "ECO: no single buffer eco_sram_clock_${sram_buffers}_* after insert_buffer" }
+    [[[sta::sta_to_db_inst $buffer] findITerm X] getNet] setSigType CLOCK
+  }
+}
+puts "ECO SRAM lead: $sram_buffers clock buffers in front of SRAM clock pins"
+
 # A trial of the steps above alone stops here and writes nothing
 if {[info exists ::env(JALORI_ECO_TRIAL)] && $::env(JALORI_ECO_TRIAL) eq "trees"} {
   puts "ECO trial: stopped after the tree balance"

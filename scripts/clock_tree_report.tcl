@@ -94,7 +94,7 @@ if {$routed} {
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $rules
   write_spef $work/clock_tree_nominal.spef
-  foreach {corner factor} {slow 1.11 fast 0.89} {
+  foreach {corner factor} {slow 1.12 fast 0.88} {
     if {[catch {exec python3 $::env(JALORI_ROOT)/flow/spef_scale.py $work/clock_tree_nominal.spef \
         $work/clock_tree_$corner.spef $factor} message]} {
       fail "scaling the extracted wires failed: $message"
@@ -102,7 +102,7 @@ if {$routed} {
     read_spef -corner $corner $work/clock_tree_$corner.spef
   }
   sta::worst_slack_cmd max
-  puts "arrivals: late rising edge, without OCV derates, on extracted wires (slow x1.11, fast x0.89)"
+  puts "arrivals: late rising edge, without OCV derates, on extracted wires (slow x1.12, fast x0.88)"
 } else {
   estimate_parasitics -placement
   sta::worst_slack_cmd max
