@@ -284,8 +284,11 @@ puts "ECO ports: $port_buffers clock buffers in front of registers at ports"
 # that flow/clock_tuning.tcl hangs about 0.5 ns ahead of the registers around
 # the SRAM, judged on placement estimates. Behind the read-data gates those
 # registers arrive later on the routed wires, and bank 1 led by 0.717 ns at
-# slow in run r14 (window 0.3 to 0.7 ns). An SRAM that leads by more than
-# sram_lead_high gets a buffer in front of its two clock pins.
+# slow in run r14 (window 0.3 to 0.7 ns). The clock buffer of an SRAM that
+# leads by more than sram_lead_high steps down one size at a time. A new
+# buffer in front of the pins was tried first: its net had no extracted wire
+# while hold was repaired, and an address pin of bank 0 missed hold by 6 ps
+# at sign-off.
 set sram_lead_high 0.62
 proc sram_registers {inst} {
   set found [dict create]
@@ -332,28 +335,27 @@ proc sram_registers {inst} {
   return [lmap name [dict keys $found] { get_pins [string map {\\ ""} $name]/CLK }]
 }
 
-set sram_buffers 0
+set sram_buffer_sizes {sg13g2_buf_8 sg13g2_buf_4 sg13g2_buf_2 sg13g2_buf_1}
+set sram_steps 0
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} continue
   set name [string map {\\ ""} [$inst getName]]
   set registers [sram_registers $inst]
-  for {set round 1} {$round <= 2} {incr round} {
+  set driver [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects [get_pins $name/A_CLK]] -filter "direction==output"]]
+  while 1 {
     sta::worst_slack_cmd max
     set total 0.0
     foreach pin $registers { set total [expr {$total + [corner_arrival $pin slow]}] }
     set lead [expr {$total / [llength $registers] - [corner_arrival [get_pins $name/A_CLK] slow]}]
-    puts [format "ECO SRAM lead: %s %.3f ns ahead of %d registers at slow" $name $lead [llength $registers]]
-    if {$lead <= $sram_lead_high} break
-    incr sram_buffers
-    lassign [pin_um [get_pins $name/A_CLK]] x y
-    insert_buffer -buffer_cell sg13g2_buf_2 -load_pins [get_pins $name/?_CLK] -location [list $x $y] \
-      -buffer_name eco_sram_clock_${sram_buffers}_ -net_name eco_sram_clock_net_${sram_buffers}_
-    set buffer [get_cells -quiet eco_sram_clock_${sram_buffers}_*]
-    if {[llength $buffer] != 1} { utl::error FLW 955 "ECO: no single buffer eco_sram_clock_${sram_buffers}_* after insert_buffer" }
-    [[[sta::sta_to_db_inst $buffer] findITerm X] getNet] setSigType CLOCK
+    set master [get_property $driver ref_name]
+    puts [format "ECO SRAM lead: %s %.3f ns ahead of %d registers at slow, clock buffer %s" $name $lead [llength $registers] $master]
+    set index [lsearch -exact $sram_buffer_sizes $master]
+    if {$lead <= $sram_lead_high || $index < 0 || $index == [llength $sram_buffer_sizes] - 1} break
+    replace_cell $driver [lindex $sram_buffer_sizes [expr {$index + 1}]]
+    incr sram_steps
   }
 }
-puts "ECO SRAM lead: $sram_buffers clock buffers in front of SRAM clock pins"
+puts "ECO SRAM lead: $sram_steps size steps down on SRAM clock buffers"
 
 # A trial of the steps above alone stops here and writes nothing
 if {[info exists ::env(JALORI_ECO_TRIAL)] && $::env(JALORI_ECO_TRIAL) eq "trees"} {
