@@ -5,8 +5,9 @@ Jalori-RTB is delivered as one hard macro, used four times on the chip, one per
 group of 16 subarray channels. This page lists what the chip needs to place,
 power, clock, time and test it. Port behaviour is in the interface document,
 the internal structure in the specification. Figures measured on a layout come
-from run r11, the release layout (``runs/r11_closure.rst``), and the views in
-``views/`` were written from it.
+from run r14, the layout of release 1.1 (``runs/r13_power_recovery.rst``), and
+the views in ``views/`` were written from it. Release 1.1 kept release 1.0's
+outline and pins, so its LEF is unchanged.
 
 Views
 -----
@@ -53,13 +54,13 @@ The outline is fixed in ``flow/floorplan.toml``: a die of 3,024.48 x
 1,890.00 um (1.6:1, long side south) around a core of 2,964.00 x 1,829.52 um,
 with 30.24 um from each die edge to the core. That core holds the routed
 areas of run r07 (standard cells without fill and the eight SRAMs) at 53%
-utilization, and run r11 fills it to 53.4%.
+utilization, and run r14 fills it to 53.0%.
 
 .. list-table::
    :header-rows: 1
 
    * - edge
-     - signal pins (r11 LEF)
+     - signal pins (LEF of r11 and r14)
      - layer
      - span of the pin centres
    * - south
@@ -107,9 +108,9 @@ the same width and pitch, Metal5 straps over the SRAMs and the Metal1 rails.
    :header-rows: 1
 
    * - net
-     - TopMetal2 straps (r11 LEF)
+     - TopMetal2 straps (LEF of r11 and r14)
      - strap centres
-     - TopMetal1 pin shapes (r11 LEF)
+     - TopMetal1 pin shapes (LEF of r11 and r14)
    * - ``VDD``
      - 24
      - y = 81.64 to 1,820.44 um
@@ -123,13 +124,12 @@ The TopMetal1 pin shapes are the ends of the vertical straps, 2.2 x 1.64 um,
 at the north and south edges.
 
 The static drop may reach 2% of the supply on each rail, and the chip grid's
-drop counts against the same 2% (specification, Power grid). Run r12 measured
+drop counts against the same 2% (specification, Power grid). Run r14 measured
 the block's own drop at sign-off, fed ideally at its TopMetal2 pin shapes, at
-sign-off's power with capture running: 0.123% (1.47 mV) on VDD and 0.119%
-(1.43 mV) on VSS at the typical corner (r11, without capture: 0.123% and
-0.109%). Scaled in proportion to the estimated 81 mW (next section), the drop
-on VDD would be about 0.14%, which leaves more than 1.85% for the chip grid up
-to the block's pins.
+sign-off's power with capture running: 0.078% (0.94 mV) on VDD and 0.081%
+(0.97 mV) on VSS at the typical corner. Scaled in proportion to the estimated
+72 mW (next section), the drop would be about 0.1% (an estimate), which leaves
+more than 1.85% for the chip grid up to the block's pins.
 
 Power consumption
 -----------------
@@ -139,7 +139,7 @@ wires, over the same 32.28 us window of the testbench's workload run, at three
 operating points. The activity comes from a simulation of the final netlist
 without cell delays, so glitch power is left out.
 
-.. list-table:: Power at the typical corner (mW), release layout, run r12
+.. list-table:: Power at the typical corner (mW), release layout, run r14
    :header-rows: 1
 
    * - operating point
@@ -147,18 +147,18 @@ without cell delays, so glitch power is left out.
      - estimate with the Liberty's conditions
    * - points at the full rate while bursts are captured (the signed-off
        figure)
-     - 70.94
-     - 81.27
+     - 61.07
+     - 72.42
    * - points at the full rate, no capture
-     - 83.56
-     - 77.16
+     - 71.79
+     - 67.49
    * - idle: both clocks running, registers programmed, no request or strobe
-     - 15.84
-     - 11.95
+     - 5.59
+     - 4.34
 
 The first column is sign-off's power check. The signed-off figure is the first
-row, from ``signoff run signoff/jalori_rtb.toml --record`` in run r12. The
-other two rows are the same check on the other stretches of the same run
+row, from ``signoff run signoff/jalori_rtb.toml --record`` in run r14.
+The other two rows are the same check on the other stretches of the same run
 (``make operating-points``, which sets ``-D power_workload``), on the same
 layout and window.
 
@@ -168,9 +168,12 @@ enabled in a share d of the cycles as d squared, and it adds the scan
 flip-flops' unconditioned clock-pin energy in every state. The second column
 corrects both from the Liberty tables (``make power-breakdown``). It is an
 estimate, and it is the better figure for the chip's budget. With capture the
-block draws about 81 mW, and four instances about 325 mW. Of that, about
-40 mW is SRAM access (28.7 mW of reads and 11.7 mW of writes) and 16.0 mW
-the clock trees. Where the power goes is recorded in ``runs/r12_power_baseline.rst``.
+block draws about 72 mW, and four instances about 290 mW. Of that, about
+40 mW is SRAM access (28.7 mW of reads and 11.7 mW of writes), which the
+architecture fixes at this workload, and 8.9 mW the clock trees. Release
+1.0.1 drew 70.94 mW by the timer and 81.27 mW on the estimate at the same
+workload (run r12). Where the power goes is recorded in
+``runs/r13_power_recovery.rst`` and ``runs/r14_power_breakdown.rst``.
 
 Clocks
 ------
@@ -185,7 +188,7 @@ Inside the block the two trees are balanced to the same mean insertion delay.
 The clock-tree check measures the delay from each clock pin to the clock pins
 of its registers on the extracted wires, without OCV derates, and the Liberty
 views carry clock-tree arcs for the chip's timing (rising edge, shortest and
-longest). Both come from run r11, the release layout.
+longest). Both come from run r14, the release layout.
 
 .. list-table::
    :header-rows: 1
@@ -197,31 +200,34 @@ longest). Both come from run r11, the release layout.
      - Liberty arcs, min to max (ns)
    * - ``core_clk``
      - slow
-     - 2.865
-     - 2.558 to 3.194
-     - 1.906 to 2.747
+     - 3.018
+     - 2.299 to 3.548
+     - 1.807 to 3.107
    * - ``core_clk``
      - fast
-     - 1.164
-     - 1.035 to 1.313
-     - 0.807 to 1.172
+     - 1.201
+     - 0.904 to 1.411
+     - 0.750 to 1.287
    * - ``cfg_clk``
      - slow
-     - 2.847
-     - 2.628 to 3.172
-     - 2.583 to 3.127
+     - 3.033
+     - 2.820 to 3.339
+     - 2.729 to 3.291
    * - ``cfg_clk``
      - fast
-     - 1.154
-     - 1.056 to 1.295
-     - 1.042 to 1.281
+     - 1.219
+     - 1.139 to 1.362
+     - 1.116 to 1.356
 
-The means are 0.019 ns apart at slow and 0.010 ns at fast, well inside the
+The means are 0.014 ns apart at slow and 0.018 ns at fast, well inside the
 100 ps that the specification allows between the two trees. Note that the
 Liberty arcs are not the register span, since the longest ``core_clk`` arc at
-slow is 2.747 ns against 3.194 ns at the latest register. In the same run the
-SRAM clock pins led the registers around them by 0.355 to 0.547 ns at slow. The r11 Liberty gives the clock pins
-a load of 0.138 pF (``core_clk``) and 0.008 pF (``cfg_clk``) at slow.
+slow is 3.107 ns against 3.548 ns at the latest register. The ``core_clk``
+registers spread wider than in release 1.0 (1.25 against 0.64 ns at slow),
+because the gated groups arrive at different times. In the same run the SRAM
+clock pins led the registers around them by 0.352 to 0.667 ns at slow. The
+r14 Liberty gives the clock pins a load of 0.132 pF (``core_clk``) and
+0.006 pF (``cfg_clk``) at slow.
 
 Resets
 ------
@@ -240,9 +246,8 @@ back-pressure. The shortest spacing of requests and the rule for a request that
 comes too early are given in the interface document, section Points.
 
 The gate-level simulations of sign-off's ``gatesim`` check show this cycle for
-cycle on both netlists. In run r12 (``signoff run signoff/jalori_rtb.toml -j 8
---record`` on the release layout, with the bench of release 1.0.1) it passed
-18 of 18 items, as in r11 and the release run of 1.0:
+cycle on both netlists. In run r14 (``signoff run signoff/jalori_rtb.toml -j 8
+--record`` on the release layout) it passed 18 of 18 items, as in r12:
 
 .. list-table::
    :header-rows: 1
@@ -250,7 +255,7 @@ cycle on both netlists. In run r12 (``signoff run signoff/jalori_rtb.toml -j 8
    * - netlist
      - bench runs
      - register start values
-     - r12
+     - r14
    * - synthesized (``1_2_yosys.v`` of synthesis)
      - the testbench's nine runs: workload, random, boundaries, capture,
        resets, axi, spacing, model, discards
@@ -266,7 +271,7 @@ every run is made four times, once for each set of start values, 72
 simulations in all. In each the testbench compares ``up_valid``, ``up_tag``,
 ``up_sample`` and the AXI4-Lite outputs with its expected values on every
 cycle, fails on any latency other than 27 cycles and ends with ``BENCH PASS``.
-All 72 simulations of run r12 printed ``FIGURE latency_cycles 27``. The
+All 72 simulations of runs r12 and r14 printed ``FIGURE latency_cycles 27``. The
 workload run, for example, accepted 400 points while it captured four bursts,
 and checked 8,355 cycles on each netlist.
 
@@ -275,7 +280,7 @@ Timing corners
 
 The targets are set at the slow corner, with hold also at the fast corner
 (specification, Timing budgets, which also gives the port budgets the chip
-must meet). Sign-off in run r11 timed three corners in both modes and passed
+must meet). Sign-off in run r14 timed three corners in both modes and passed
 at each:
 
 .. list-table::
@@ -283,24 +288,24 @@ at each:
 
    * - corner
      - wire RC
-     - signed off in r11
+     - signed off in r14
      - worst setup and hold, func (ns)
      - hand-off Liberty
    * - slow, 1.08 V, 125 C
      - maximum
      - timing in func and shift, slew, load and fanout, port skew
-     - +0.735, +0.122
+     - +1.572, +0.128
      - slow view
    * - typical, 1.20 V, 25 C
      - nominal
      - timing in func and shift, slew, load and fanout, port skew, clock
        slew (112.4 ps, limit 150 ps), power, IR drop
-     - +2.581, +0.092
+     - +3.157, +0.094
      - none
    * - fast, 1.32 V, -40 C
      - minimum
      - timing in func and shift, slew, load and fanout, port skew
-     - +3.582, +0.056
+     - +3.925, +0.042
      - fast view
 
 The typical corner is timed at sign-off but has no Liberty view in the
@@ -333,7 +338,7 @@ resets directly, and it must leave half a shift period between a reset edge
 and the next shift edge. The tester gets 20 ns of the 50 ns shift period at
 ``scan_in`` and at ``scan_out``. A capture cycle (``scan_en`` at 0 with
 ``test_mode`` at 1) is not a mode of its own at sign-off, so it was not timed
-in run r11.
+in run r14.
 
 Eight chains are stitched by placement, none crossing a clock domain:
 
@@ -343,15 +348,15 @@ Eight chains are stitched by placement, none crossing a clock domain:
    * - chain
      - ports
      - clock
-     - flops (r11)
+     - flops (r14)
    * - 0
      - ``scan_in[0]``, ``scan_out[0]``
      - ``core_clk``
-     - 703
+     - 702
    * - 1
      - ``scan_in[1]``, ``scan_out[1]``
      - ``core_clk``
-     - 704
+     - 702
    * - 2
      - ``scan_in[2]``, ``scan_out[2]``
      - ``core_clk``
@@ -359,15 +364,15 @@ Eight chains are stitched by placement, none crossing a clock domain:
    * - 3
      - ``scan_in[3]``, ``scan_out[3]``
      - ``core_clk``
-     - 704
+     - 702
    * - 4
      - ``scan_in[4]``, ``scan_out[4]``
      - ``core_clk``
-     - 703
+     - 702
    * - 5
      - ``scan_in[5]``, ``scan_out[5]``
      - ``core_clk``
-     - 704
+     - 703
    * - 6
      - ``scan_in[6]``, ``scan_out[6]``
      - ``cfg_clk``
@@ -377,7 +382,7 @@ Eight chains are stitched by placement, none crossing a clock domain:
      - ``cfg_clk``
      - 707
 
-The scan check of run r11 shifted through all eight chains on the final
+The scan check of run r14 shifted through all eight chains on the final
 netlist.
 
 The eight SRAMs are not on the chains, and their test pins are tied off inside

@@ -285,13 +285,19 @@ tree is built, each SRAM's two clock pins are hung on a buffer of their own,
 fed from the tree level that gives the 0.5 ns lead. Leaves whose registers lie
 more than 140 um from their buffer (the register-file bits, which placement
 spreads after their loads) are split behind buffers of their own, for the clock
-slew limit. ``cfg_clk`` gets a chain of buffers at its root to match
+slew limit. The tree builder places repeaters every 250 um in clusters of
+at most eight sinks within 100 um and adds no dummy loads, and every buffer
+that drives only register clock pins is then made ``sg13g2_buf_2``, or
+``buf_4`` or its own size where a clock pin would see more than 150 ps at
+slow. ``cfg_clk`` gets a chain of buffers at its root to match
 ``core_clk``'s mean insertion delay, measured again after legalization. A
 scripted repair after detailed routing (``flow/eco.tcl``, part of ``make
 gds``) times the extracted wires at each corner's RC, moves the ``cfg_clk``
-chain by whole buffers, gives a clock buffer whose pins see too slow a slew
-the next size up, repairs slew, load, hold and setup, and routes the block
-again (runs records, r08 to r10).
+chain by whole buffers, delays the registers at ports that arrive more than
+0.35 ns ahead of their mean, steps down the clock buffer of an SRAM that
+leads by more than 0.62 ns, gives a clock buffer whose pins see too slow a
+slew the next size up, repairs slew, load, hold and setup, and routes the
+changed nets again (run records r08 to r10, r13 and r14).
 
 Clock gates (``rtb_clock_gate`` around ``sg13g2_slgcp_1``, test enable on
 ``scan_en``) sit on the register-file write enables and on the distance units,

@@ -184,3 +184,23 @@ and its ``record`` check compares later runs with it.
      - 0
      - 0.780
      - r12_power_baseline.rst
+   * - r13 clock gates on r12's tree (trial, not adopted)
+     - eebaefa
+     - GDS, partial sign-off (port skew and capacitance failed)
+     - +1.472 (sign-off)
+     - 0
+     - +0.006 (sign-off)
+     - 0
+     - 0
+     -
+     - r13_power_recovery.rst
+   * - r14 clock gates and a tree planned for power (release 1.1 layout)
+     - 72f14ce (flow b6d2dd2, ECO c25589c)
+     - GDS, whole sign-off run (recorded), SIGNOFF PASS; release run
+     - +1.572 (sign-off)
+     - 0
+     - +0.042 (sign-off)
+     - 0
+     - 0
+     - 0.763
+     - r13_power_recovery.rst

@@ -8,12 +8,45 @@ requests it sums 64 delayed, interpolated and apodized samples into one 20-bit
 output, one point every 8 cycles with a fixed latency of 27 cycles. The chip
 uses it four times.
 
-![routed layout, run r11](runs/jalori_rtb_route.png)
+![routed layout, run r14](runs/jalori_rtb_route.png)
 
 **RTL freeze: commit e943162.** The RTL files of that commit are frozen. From
 here on an RTL change needs a reason from a report, a review or a failing
 test, written in its commit and in its run record (`runs/r08_rtl_freeze.rst`).
-No RTL file has changed since.
+One change has been made since: commit eebaefa puts clock gates on the
+registers that load in few cycles, for the power recovery of release 1.1,
+with its reason from `runs/r12_power_baseline.rst` ("Power by unit", "Clock
+gates in the workload") and its record in `runs/r13_power_recovery.rst`.
+
+## Release 1.1
+
+**Release commit: 72f14ce.** Release 1.1 is the power recovery. At the
+same workload (points at the full rate while bursts are captured, typical
+corner) sign-off's power check gives 61.07 mW, against 70.94 mW in release
+1.0.1 (13.9% less), and the estimate with the Liberty's conditions
+72.42 mW against 81.27 (10.9% less). The outline, the pins, the function,
+the latency and the throughput are unchanged, and the LEF is release 1.0's.
+
+* RTL (eebaefa): 22 clock gates on the capture's sample, word and bank-port
+  registers, the read-data registers and the point registers, each opened
+  exactly on its loading edges.
+* Flow (b6d2dd2): a clock tree planned for power, with repeaters every 250 um,
+  clusters of 100 um, no dummy loads and small leaves (`flow/clock_resize.tcl`).
+* ECO (fcbc7f9, 41c1f93): the registers at ports and the SRAM clocks balanced
+  on the extracted wires, and sign-off's RC scaling.
+* Tests: an extra bench for the capture's write schedule
+  (`tests/capture_writes_tb.sv`), a goal on sign-off's power figure
+  (`signoff/jalori_rtb.toml`), and a bar on the estimate
+  (`make check-power-estimate`, in the own checks).
+
+Run r14 built the layout from an empty build folder, and the release was
+signed off with `make signoff SIGNOFF_FLAGS=--release` on a clean checkout of
+72f14ce (the r14 clone with its build folder, every flow stamp up to
+date):
+
+    SIGNOFF PASS jalori_rtb: 31 passed; not applicable: frozen, levels, faults
+
+with `signoff/pending` empty and every own check passing (`VERDICT: PASS`).
 
 ## Release 1.0.1
 
@@ -35,7 +68,7 @@ date) and ran the release bars and the own checks:
     SIGNOFF PASS jalori_rtb: 31 passed; not applicable: frozen, levels, faults
 
 with `signoff/pending` empty and every own check passing (`VERDICT: PASS`).
-Commits after 40294a3 change only documents and records.
+Commits after 40294a3 up to c4a6be2 change only documents and records.
 
 ## Release 1.0
 
@@ -63,16 +96,17 @@ edge that accepts `seq_valid` to the edge that presents `up_valid`, the same
 for every point (interface document, Points); sign-off's `gatesim` shows it on
 the synthesized and the routed netlists.
 
-Not checked in either release run, with the reason:
+Not checked in the release runs, with the reason:
 
 * the kit's extra DRC rules. The configuration leaves them out
   (`[decks] extra_rules = false`), as a release of over 10,000 cells leaves
-  them out. Run outside the configured run (`--only drc` from a copy of the
-  configuration with the extra rules on) on the released GDS, parts extra0
-  (4 h 21 min on one thread), extra1, extra2, extra3 and extra5 found nothing
-  (`runs/r12_power_baseline.rst`). extra4 had run 5 h 05 min on one thread
-  without ending when this was written, as it had run 4 h 50 min on r10's GDS
-  (`runs/r11_closure.rst`). extra4 on the released layout stays open;
+  them out. On release 1.0's GDS, run outside the configured run, parts
+  extra0 (4 h 21 min on one thread), extra1, extra2, extra3 and extra5 found
+  nothing and extra4 did not end in 5 h 05 min (`runs/r12_power_baseline.rst`).
+  On release 1.1's GDS the same run was started at 08:50 on two threads; its
+  extra deck had run about 40 minutes on one thread without ending when
+  release 1.1 was recorded (`runs/r13_power_recovery.rst`). The extra rules on
+  release 1.1's layout stay open;
 * DRC density (the run notes it was not checked), and the inside of the kit's
   SRAM macros, which DRC and LVS take as black boxes;
 * a Liberty view at the typical corner (timing there is signed off, but not
@@ -81,50 +115,50 @@ Not checked in either release run, with the reason:
 
 ## Targets
 
-Figures from the release layout. Run r11 (`signoff run signoff/jalori_rtb.toml
--j 8 --record` and `make own-checks` on the clean rebuild of 04e9cdb) gave the
-layout figures, and run r12 (the same command on a clean rebuild that wrote the
-same layout, with the bench of release 1.0.1) repeated every one of them and
-gave the power figures.
+Figures from the release layout, run r14: `signoff run signoff/jalori_rtb.toml
+-j 8 --record` (recorded in `runs/signoff.csv`), `make own-checks`,
+`make check-power-estimate` and `make operating-points` on it.
 
 | target (specification) | measured | run |
 |---|---|---|
-| one point every 8 cycles (12.5 M points/s) | 8 cycles (`bench_cycles_per_point`), with capture running | r12 |
-| fixed latency, at most 30 cycles | 27 cycles for every point, every run; also on both netlists (gatesim 18 of 18) | r12 |
-| about 33,000 cells at synthesis | 35,117 logic cells (43,514 with buffers), DISTANCE_UNITS 3; 48,673 placed cells after routing | r11 |
-| setup at the slow corner, 0.3 ns uncertainty, 5% OCV | +0.735 ns (a `seq_valid` port path; r10: +0.331) | r11 |
-| hold at every corner, 0.05 ns uncertainty | +0.056 ns (fast corner, an SRAM `A_ADDR` pin; r10: +0.037) | r11 |
-| shift mode at 20 MHz | setup +15.06 ns, hold +0.056 ns | r11 |
-| port budgets (ADC 4.0, sequencer 4.5, uplink 5.0, AXI 8.0 ns) | in the SDC; sdc, constrained, exceptions and port skew pass | r11 |
-| outline 1.6:1, long side south, 53% utilization; locked die area 5.70 to 5.72 mm2, aspect 1.584 to 1.616 | die 3,024.48 x 1,890.00 um, 5,716,267 um2, 1.6003:1; 53.4% routed (0.7803 mm2 of cells without fill, 2.1133 mm2 of SRAM, 5.4227 mm2 of core) | r11 |
-| signals on Metal1 to Metal5 | Metal2 to Metal5, routing check passes | r11 |
-| grid on Metal5, TopMetal1, TopMetal2; static IR within 2% | grid passes; 0.123% (1.47 mV) static drop on VDD, 0.119% on VSS at sign-off's power, fed at the TopMetal2 pins | r12 |
-| power (workload `+test=workload`: points at the full rate while bursts are captured, typical corner) | 70.9 mW by sign-off's timer (24.9 mW SRAMs, 21.7 mW registers, 16.0 mW clock network); 81.3 mW estimated with the Liberty's conditions (below). Without capture 83.6 mW (r11's figure), idle 15.8 mW (`make operating-points`) | r12 |
-| no data-path register drives more than 16 sinks | 16 at most (own check) | r11 |
-| SRAM clock about 0.5 ns ahead of its registers | 0.355 to 0.547 ns at slow on the extracted wires (own check, window 0.3 to 0.7) | r11 |
-| core_clk and cfg_clk trees within 100 ps | +0.019 ns at slow, +0.010 ns at fast (own check); insertion 2.865 ns at slow and 1.164 ns at fast (core_clk mean) | r11 |
-| clock slew at typical, 150 ps | 112.4 ps worst | r11 |
-| slew and load limits at every corner | met; worst 0.472 ns on an SRAM `A_DIN` (limit 0.595) and 289.9 fF (limit 300) at slow | r11 |
-| read-data register beside its SRAM pin | 75 um at most from its `B_DOUT` pin (r10: 749 um); the ECO's read-data rule found none | r11 |
-| equivalence, structure, crossings | pass | r11 |
-| coverage 90%, mutants 85% of 30 and 70% of 20 | 100% of lines, 99.5% of branches; 100% of both mutant classes (30 of 30, 20 of 20) | r12, CI |
-| DRC and LVS | both pass (DRC: the kit's main rules, 590 rules; the extra rules left out) | r11 |
-| scan: eight chains, shifted through on the final netlist | 703 to 707 flops a chain, all eight shift (own check) | r11 |
-| hand-off views agree with the layout | `[[rebuilt]]`: committed LEF and both Liberty files equal the built ones; ports, size, corners and pin order agree (own checks) | r11 |
-| clean rebuild reproduces the layout | r10b and r12, clean rebuilds of r10's and r11's flows, wrote the same final database as the run they repeat and gave the same layout figures (r12's global-route database differs in data that its DEF and netlist do not carry) | r10b, r12 |
+| one point every 8 cycles (12.5 M points/s) | 8 cycles (`bench_cycles_per_point`), with capture running | r14 |
+| fixed latency, at most 30 cycles | 27 cycles for every point, every run; also on both netlists (gatesim 18 of 18) | r14 |
+| about 33,000 cells at synthesis | 34,510 cells without buffers and ties, 42,434 with them (r12: 43,514), DISTANCE_UNITS 3 | r14 |
+| setup at the slow corner, 0.3 ns uncertainty, 5% OCV | +1.572 ns (an SRAM read-data path; r12: +0.735) | r14 |
+| hold at every corner, 0.05 ns uncertainty | +0.042 ns (fast corner, an SRAM `A_ADDR` pin; r12: +0.056) | r14 |
+| shift mode at 20 MHz | setup +15.25 ns, hold +0.042 ns | r14 |
+| port budgets (ADC 4.0, sequencer 4.5, uplink 5.0, AXI 8.0 ns) | in the SDC; sdc, constrained, exceptions and port skew pass (0.342 ns at slow, limit 0.5) | r14 |
+| outline 1.6:1, long side south, 53% utilization; locked die area 5.70 to 5.72 mm2, aspect 1.584 to 1.616 | die 3,024.48 x 1,890.00 um, 5,716,267 um2, 1.6003:1; 53.0% (0.7630 mm2 of cells without fill, 2.1133 mm2 of SRAM, 5.4227 mm2 of core) | r14 |
+| signals on Metal1 to Metal5 | Metal2 to Metal5, routing check passes | r14 |
+| grid on Metal5, TopMetal1, TopMetal2; static IR within 2% | grid passes; 0.078% (0.94 mV) static drop on VDD, 0.081% on VSS at sign-off's power, fed at the TopMetal2 pins | r14 |
+| power of release 1.1, at most 63.8 mW by sign-off (10% below release 1.0.1's 70.94), workload `+test=workload` (points at the full rate while bursts are captured), typical corner | 61.07 mW (24.8 mW SRAMs, 18.9 mW registers, 8.9 mW clock network, 8.5 mW combinational); goal `power_mw` passes | r14 |
+| the estimate with the Liberty's conditions at most 73.1 mW (10% below 81.27) | 72.42 mW (`make check-power-estimate`) | r14 |
+| points without capture and idle not above release 1.0.1 (83.56 and 15.84 mW by sign-off, 77.16 and 11.95 mW estimated) | points 71.79 mW by sign-off and 67.49 mW estimated, idle 5.59 and 4.34 mW (`make operating-points`, estimates by `make power-breakdown` on each) | r14 |
+| no data-path register drives more than 16 sinks | 16 at most (own check); no net over the Liberty's fanout of 8 (sign-off) | r14 |
+| SRAM clock about 0.5 ns ahead of its registers | 0.352 to 0.667 ns at slow on the extracted wires (own check, window 0.3 to 0.7) | r14 |
+| core_clk and cfg_clk trees within 100 ps | -0.014 ns at slow, -0.018 ns at fast (own check); insertion 3.018 ns at slow and 1.201 ns at fast (core_clk mean) | r14 |
+| clock slew at typical, 150 ps | 112.4 ps worst | r14 |
+| slew and load limits at every corner | met; worst 0.501 ns on an SRAM `A_DIN` (limit 0.595) and 292.3 fF (limit 300) at slow | r14 |
+| read-data register beside its SRAM pin | placed opposite its `B_DOUT` pin (`flow/read_registers.tcl`); the ECO's read-data rule found none over 200 um | r14 |
+| equivalence, structure, crossings | pass | r14 |
+| coverage 90%, mutants 85% of 30 and 70% of 20 | 100% of lines, 99.4% of branches; 30 of 30 and 20 of 20 mutants with the extra bench, 29 of 30 (96.7%) and 20 of 20 with the testbench alone, which is what a release counts | r14, CI |
+| DRC and LVS | both pass (DRC: the kit's main rules, 590 rules; the extra rules left out) | r14 |
+| scan: eight chains, shifted through on the final netlist | 702 to 707 flops a chain, all eight shift (own check) | r14 |
+| hand-off views agree with the layout | `[[rebuilt]]`: committed LEF and both Liberty files equal the built ones; ports, size, corners and pin order agree (own checks); the LEF is release 1.0's | r14 |
+| clean rebuild reproduces the layout | r10b and r12 reproduced r10 and r11. r14 was built once from an empty build folder, with its ECO stage redone after each ECO change; a second clean rebuild of r14 was not run | r10b, r12, r14 |
 
-Closed: the specification, interface, integration notes and review table;
-the full RTL, frozen at e943162; the testbench and reference model, with no
-surviving mutant, and a workload that captures while it beamforms; the
+Closed: the specification, interface, integration notes and review table
+(cases P1 to P5 of the power recovery among them); the full RTL, with one
+change since the freeze for clock gates; the testbench and reference model,
+an extra bench for the capture's write schedule, and no surviving mutant; the
 constraints for both modes; the locked outline; the floorplan, grid, scan,
-placement (read-data registers at their SRAM pins), clock trees, routing and a
-post-route ECO that reroutes only the nets it changes; the hand-off views,
-committed and held to the layout by sign-off; the pin tables and pin-order
-check; clean rebuilds that reproduce the layout; the power baseline at three
-operating points, where the power goes, and the candidates for the power
-recovery (`runs/r12_power_baseline.rst`); release 1.0 signed off with the
-verdict SIGNOFF PASS and nothing pending, and release 1.0.1 on the same
-layout with the same verdict; every own check; coverage in CI.
+placement, clock trees planned for power, routing and a post-route ECO that
+reroutes only the nets it changes and balances the port registers and SRAM
+clocks; the hand-off views, committed and held to the layout by sign-off; the
+pin tables and pin-order check; the power recovery of release 1.1 on both
+bases, with its record (`runs/r13_power_recovery.rst`); release 1.1 signed
+off with the verdict SIGNOFF PASS and nothing pending; every own check;
+coverage in CI.
 
 Open:
 
@@ -132,17 +166,16 @@ Open:
   power by the product of its pins' duties, and adds the scan flip-flops'
   unconditioned clock-pin energy in every state. Each SRAM port's enables are
   one net, so the timer counts a port enabled in a share d of the cycles as d
-  squared. With capture running it gives 70.9 mW where the Liberty's
-  conditions give about 81.3 mW (SRAMs +16.0 mW, register clock pins
-  -5.7 mW). No check fails on it, since power has no bar, so there is no
-  pending row. `make power-breakdown` gives the estimate beside sign-off's
-  figure, and the power recovery should be judged on both;
-* part extra4 of the kit's extra DRC rules on the released layout (above);
-* the core_clk register skew is 0.636 ns at slow; its causes and a set of tree
-  changes that halve it are recorded in `runs/r11_closure.rst`. They are not
-  in the release: through global route they did not pay back in hold buffers
-  or setup, and they cost about 0.65 mW of clock power
-  (`runs/r12_power_baseline.rst`).
+  squared. With capture running it gives 61.07 mW where the Liberty's
+  conditions give about 72.4 mW (SRAMs +16.0 mW, register clock pins
+  -4.7 mW). No check fails on it, so there is no pending row. The release
+  meets its bar on both figures, and `make check-power-estimate` holds the
+  estimate in the own checks;
+* the kit's extra DRC rules on release 1.1's layout (Hand-off);
+* the core_clk registers spread over 1.25 ns at slow (r12: 0.64 ns), with the
+  slot and capture gates late and the lane gate early. Sign-off judges the
+  registers at ports (0.342 ns, limit 0.5), and hold took 1,444 buffers
+  (r12: 1,080).
 
 ## Layout of the repository
 
@@ -151,7 +184,7 @@ Open:
 | `rtl/` | SystemVerilog, one module per file, top `jalori_rtb` |
 | `tb/` | the self-checking top-level testbench (nine runs) |
 | `model/` | the bit-exact reference model (Python) |
-| `tests/` | test inputs the project writes (`cases/`) and the scan-shift bench |
+| `tests/` | test inputs the project writes (`cases/`), the scan-shift bench, and the extra bench for the capture's write schedule |
 | `constraints/` | SDC for the `func` and `shift` modes, and the flow's SDC |
 | `flow/` | OpenROAD-flow-scripts configuration, hooks, floorplan generator |
 | `scripts/` | the project's own checks and their make targets |
@@ -178,7 +211,8 @@ OpenROAD and Yosys (`read_slang`), Verilator, Icarus Verilog, KLayout, Python
 | `make gds` | the flow to GDS: routing (variant `base`), the post-route ECO (`flow/eco.tcl`, variant `eco`), fill and streaming; each stage redone only when its inputs' content changed |
 | `make base-gds` | the routed `base` variant finished and streamed without the ECO, for comparison (`signoff run ... -D variant=base`) |
 | `make views` | hand-off views: GDS, LEF, Liberty at slow and fast (a session each), netlist, SPEF, SDC |
-| `make own-checks` | the project's own checks on the latest database (outline, fanout, clock trees, scan, four-state reset, SRAM resets, views, pin order); `make own-checks-selftest` shows each failing on a bad input |
+| `make own-checks` | the project's own checks on the latest database (outline, fanout, clock trees, scan, four-state reset, SRAM resets, views, pin order, the power estimate); `make own-checks-selftest` shows each failing on a bad input |
+| `make check-power-estimate` | the estimate with the Liberty's conditions of the sign-off run's power (`make power-breakdown`), held to release 1.1's 73.1 mW |
 | `make pin-table` | `doc/pins.rst` from the LEF of `make views` |
 | `make operating-points` | sign-off's power check at three operating points of the workload run (with capture, points only, idle) on the built layout, and their table (`build/power/operating_points.rst`) |
 | `make power-breakdown` | where the power of a sign-off power run goes (`SIGNOFF_OUT=`, default the whole run's folder): groups, SRAM ports, units, clock trees and gates, register clock pins, hold and repair buffers, and the estimate with the Liberty's conditions (`build/power/breakdown.rst`) |
