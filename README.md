@@ -32,8 +32,8 @@ the latency and the throughput are unchanged, and the LEF is release 1.0's.
   exactly on its loading edges.
 * Flow (b6d2dd2): a clock tree planned for power, with repeaters every 250 um,
   clusters of 100 um, no dummy loads and small leaves (`flow/clock_resize.tcl`).
-* ECO (fcbc7f9, 41c1f93): the registers at ports and the SRAM clocks balanced
-  on the extracted wires, and sign-off's RC scaling.
+* ECO (fcbc7f9, 41c1f93, c25589c): the registers at ports and the SRAM
+  clocks balanced on the extracted wires, and sign-off's RC scaling.
 * Tests: an extra bench for the capture's write schedule
   (`tests/capture_writes_tb.sv`), a goal on sign-off's power figure
   (`signoff/jalori_rtb.toml`), and a bar on the estimate
@@ -46,7 +46,9 @@ date):
 
     SIGNOFF PASS jalori_rtb: 31 passed; not applicable: frozen, levels, faults
 
-with `signoff/pending` empty and every own check passing (`VERDICT: PASS`).
+with `signoff/pending` empty and every own check passing (`VERDICT: PASS`,
+the estimate at 72.42 mW). Commits after 72f14ce change only documents and
+records. Their figures come from run r14 (`runs/r13_power_recovery.rst`).
 
 ## Release 1.0.1
 
