@@ -3,6 +3,7 @@
   "files": [
     "rtl/rtb_reset_sync.sv",
     "rtl/rtb_clock_gate.sv",
+    "rtl/rtb_revision.sv",
     "rtl/rtb_sample_bank.sv",
     "rtl/rtb_capture.sv",
     "rtl/rtb_axi_regs.sv",

@@ -54,7 +54,9 @@ module rtb_axi_regs (
   localparam logic [9:0] CENTRE_WORD = 10'h040;
   localparam logic [9:0] WEIGHT_WORD = 10'h080;
 
-  localparam logic [31:0] ID_VALUE = 32'h4A52_0001;
+  // ID: the upper 28 bits are the constant below, the low four the metal
+  // revision cells of rtb_revision
+  localparam logic [27:0] ID_UPPER = 28'h4A52_000;
 
   logic                    write_ready;
   logic                    write_done;
@@ -275,6 +277,11 @@ module rtb_axi_regs (
     end
   end
 
+  // metal revision, the low four bits of ID
+  logic [3:0] metal_revision;
+
+  rtb_revision u_revision (.revision(metal_revision));
+
   // read multiplexer
   assign read_word = s_axi_araddr[11:2];
 
@@ -283,7 +290,7 @@ module rtb_axi_regs (
     read_error = 1'b0;
 
     case (read_word)
-      ID_WORD: read_value = ID_VALUE;
+      ID_WORD: read_value = {ID_UPPER, metal_revision};
       CONTROL_WORD: read_value = 32'd0;
       STATUS_WORD: read_value = capture_status;
       DROPPED_WORD: read_value = {16'd0, dropped_requests};
