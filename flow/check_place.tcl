@@ -81,7 +81,10 @@ foreach net {VDD VSS} {
 # Grid and SRAM supply pins. The standard cells only reach the rails once
 # legalized, so they are taken out of this session before the check.
 foreach inst [$block getInsts] {
-  if {![[$inst getMaster] isBlock]} { odb::dbInst_destroy $inst }
+  if {![[$inst getMaster] isBlock]} {
+    $inst setDoNotTouch 0
+    odb::dbInst_destroy $inst
+  }
 }
 foreach net {VDD VSS} {
   utl::teeStringBegin

@@ -36,10 +36,15 @@ SRAM_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 export JALORI_SRAM = $(SRAM)
 export ADDITIONAL_LEFS = $(SRAM_DIR)/lef/$(SRAM).lef
 export ADDITIONAL_GDS = $(SRAM_DIR)/gds/$(SRAM).gds
-export SLOW_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(SRAM_DIR)/lib/$(SRAM)_slow_1p08V_125C.lib
-export FAST_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib $(SRAM_DIR)/lib/$(SRAM)_fast_1p32V_m55C.lib
+# The layout's timing sessions read run-time copies of the cell Liberty in
+# which the clock gates' GCLK has a function (flow/liberty_copy.py, made by
+# flow/flow.mk), so that the spare flops behind gates tied closed are timed
+# in shift. Synthesis maps on the kit's own files.
+FLOW_LIBERTY = $(WORK_HOME)/liberty
+export SLOW_LIB_FILES = $(FLOW_LIBERTY)/sg13g2_stdcell_slow_1p08V_125C.lib $(SRAM_DIR)/lib/$(SRAM)_slow_1p08V_125C.lib
+export FAST_LIB_FILES = $(FLOW_LIBERTY)/sg13g2_stdcell_fast_1p32V_m40C.lib $(SRAM_DIR)/lib/$(SRAM)_fast_1p32V_m55C.lib
 export TYP_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib $(SRAM_DIR)/lib/$(SRAM)_typ_1p20V_25C.lib
-export LIB_FILES = $(SLOW_LIB_FILES)
+export LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(SRAM_DIR)/lib/$(SRAM)_slow_1p08V_125C.lib
 export CORNERS = slow fast
 
 # Synthesis

@@ -29,7 +29,16 @@ FLOW_SLOW_LIB := $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V
 .PHONY: synth floorplan place place-detail cts route eco gds base-gds place-image gds-image \
   check-floorplan check-floorplan-selftest
 
-synth:
+# Liberty copies for the layout's timing sessions (flow/config.mk)
+FLOW_KIT_LIB := $(FLOW_HOME)/platforms/ihp-sg13g2/lib
+FLOW_LIBERTY := $(FLOW_WORK)/liberty
+FLOW_LIBERTY_COPIES := $(addprefix $(FLOW_LIBERTY)/,sg13g2_stdcell_slow_1p08V_125C.lib sg13g2_stdcell_fast_1p32V_m40C.lib)
+
+$(FLOW_LIBERTY)/%.lib: $(FLOW_KIT_LIB)/%.lib $(FLOW_ROOT)/flow/liberty_copy.py
+	@mkdir -p $(@D)
+	$(FLOW_PYTHON) $(FLOW_ROOT)/flow/liberty_copy.py $< $@
+
+synth: $(FLOW_LIBERTY_COPIES)
 	$(FLOW_STAMP) $(FLOW_STAMPS)/synth \
 	  --inputs $(FLOW_DESIGN_JSON) $(FLOW_RTL) $(FLOW_CONFIG) $(FLOW_SDC) \
 	  --outputs $(addprefix $(FLOW_RESULTS)/,1_2_yosys.v 1_synth.odb 1_synth.sdc) \
@@ -39,7 +48,7 @@ floorplan: synth
 	$(FLOW_STAMP) $(FLOW_STAMPS)/floorplan \
 	  --inputs $(addprefix $(FLOW_RESULTS)/,1_2_yosys.v 1_synth.odb 1_synth.sdc) $(FLOW_LAYOUT) \
 	    $(FLOW_FLOORPLAN) $(addprefix $(FLOW_ROOT)/flow/,floorplan.py floorplan.toml make_tracks.tcl fastroute.tcl \
-	      tapcell.tcl pdn.tcl scan_replace.tcl) \
+	      tapcell.tcl pdn.tcl scan_replace.tcl keep_ties.tcl liberty_copy.py) \
 	  --outputs $(addprefix $(FLOW_RESULTS)/,2_floorplan.odb 2_floorplan.sdc) \
 	  -- $(FLOW_PYTHON) $(FLOW_ROOT)/flow/floorplan.py --settings $(FLOW_FLOORPLAN) \
 	    --netlist $(FLOW_RESULTS)/1_2_yosys.v --liberty $(FLOW_SLOW_LIB) --out $(FLOW_WORK)/floorplan \
@@ -49,7 +58,7 @@ floorplan: synth
 place: floorplan
 	$(FLOW_STAMP) $(FLOW_STAMPS)/place \
 	  --inputs $(addprefix $(FLOW_RESULTS)/,2_floorplan.odb 2_floorplan.sdc) $(FLOW_LAYOUT) \
-	    $(addprefix $(FLOW_ROOT)/flow/,post_global_place.tcl read_registers.tcl scan_stitch.tcl) \
+	    $(addprefix $(FLOW_ROOT)/flow/,post_global_place.tcl read_registers.tcl spares.tcl spare_sites.py scan_stitch.tcl) \
 	  --outputs $(FLOW_RESULTS)/3_3_place_gp.odb \
 	  -- $(FLOW_ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
 	$(FLOW_ORFS) run RUN_SCRIPT=$(FLOW_ROOT)/flow/check_place.tcl RUN_LOG_NAME_STEM=3_check \
@@ -57,7 +66,7 @@ place: floorplan
 
 place-detail: place
 	$(FLOW_STAMP) $(FLOW_STAMPS)/place-detail \
-	  --inputs $(FLOW_RESULTS)/3_3_place_gp.odb $(FLOW_LAYOUT) \
+	  --inputs $(FLOW_RESULTS)/3_3_place_gp.odb $(FLOW_LAYOUT) $(FLOW_ROOT)/flow/spare_legalize.tcl \
 	  --outputs $(addprefix $(FLOW_RESULTS)/,3_place.odb 3_place.sdc) \
 	  -- $(FLOW_ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
 

@@ -13,6 +13,8 @@ export FASTROUTE_TCL = $(FLOW_DIR)/fastroute.tcl
 export TAPCELL_TCL = $(FLOW_DIR)/tapcell.tcl
 export PDN_TCL = $(FLOW_DIR)/pdn.tcl
 export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scan_replace.tcl
+# The metal revision cells are kept out of dead-logic removal and the tie repair
+export PRE_FLOORPLAN_TCL = $(FLOW_DIR)/keep_ties.tcl
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
 
@@ -24,6 +26,7 @@ export MAX_ROUTING_LAYER = Metal5
 export PLACE_DENSITY = 0.45
 export GPL_ROUTABILITY_DRIVEN = 0
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/post_global_place.tcl
+export PRE_DETAIL_PLACE_TCL = $(FLOW_DIR)/spare_legalize.tcl
 
 # Clock tree: Liberty's fanout limit of 8 holds on the tree too. The stock
 # list puts sg13g2_buf_16 everywhere, which cost 0.087 mm2 in the first tree;

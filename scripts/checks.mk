@@ -35,11 +35,11 @@ CLOCK_TREE_BAD_ODB ?= $(CHECKS_RESULTS)/3_3_place_gp.odb
   check-pin-order check-pin-order-selftest pin-table
 
 own-checks: check-outline check-fanout check-clock-tree check-scan check-xprop check-sram-resets check-views \
-  check-pin-order check-power-estimate
+  check-pin-order check-power-estimate check-spares
 
 own-checks-selftest: check-floorplan-selftest check-fanout-selftest check-clock-tree-selftest check-scan-selftest \
   check-xprop-selftest check-sram-resets-selftest check-views-selftest check-pin-order-selftest \
-  check-power-estimate-selftest
+  check-power-estimate-selftest check-spares-selftest
 
 # A selftest passes only when its check fails on the bad input with the expected verdict
 CHECKS_EXPECT_FAILURE = $(CHECKS_PYTHON) $(CHECKS_ROOT)/scripts/expect_failure.py
@@ -121,6 +121,42 @@ check-sram-resets-selftest:
 	  '^FAIL sram_resets: 1 registers on SRAM inputs have a live asynchronous reset, first address_reg/RESET_B' \
 	  $(CHECKS_OPENROAD) -python $(CHECKS_ROOT)/scripts/check_sram_resets.py \
 	  $(CHECKS_ROOT)/tests/cases/sram_resets_async_clear.v --top sram_resets_async_clear
+
+# Spare cells for metal-only ECOs, and the metal revision cells
+SPARES_ODB ?= $(CHECKS_ODB)
+SPARES_SELFTEST_WORK ?= $(CHECKS_WORK)/spares_selftest
+
+.PHONY: check-spares check-spares-selftest spare-picture
+
+check-spares:
+	$(CHECKS_PYTHON) $(CHECKS_ROOT)/scripts/check_spares.py --odb $(SPARES_ODB)
+
+# A copy of the database without any spare_* instance, so that no point of the
+# rows has a spare cell in reach. dont_touch is cleared first, since odb refuses
+# to destroy such an instance.
+check-spares-selftest:
+	@mkdir -p $(SPARES_SELFTEST_WORK)
+	printf '%s\n' 'read_db $(SPARES_ODB)' 'set removed 0' \
+	  'foreach inst [[ord::get_db_block] getInsts] {' \
+	  '  if {[string match spare_* [$$inst getName]]} {' \
+	  '    $$inst setDoNotTouch 0' '    odb::dbInst_destroy $$inst' '    incr removed' '  }' '}' \
+	  'if {$$removed == 0} { puts "no spare cells in $(SPARES_ODB)"; exit 1 }' \
+	  'puts "removed $$removed spare cells"' 'write_db $(SPARES_SELFTEST_WORK)/no_spares.odb' \
+	  > $(SPARES_SELFTEST_WORK)/remove_spares.tcl
+	$(CHECKS_OPENROAD) $(SPARES_SELFTEST_WORK)/remove_spares.tcl > $(SPARES_SELFTEST_WORK)/remove_spares.log 2>&1 \
+	  || { tail -5 $(SPARES_SELFTEST_WORK)/remove_spares.log; exit 1; }
+	$(CHECKS_EXPECT_FAILURE) $(SPARES_SELFTEST_WORK)/check_spares.log \
+	  '^FAIL spares: capacity: worst point .*: 0 logic gates .*, 0 flops, 0 diodes within 300 um; ([0-9]+) of \1 points' \
+	  $(CHECKS_PYTHON) $(CHECKS_ROOT)/scripts/check_spares.py --odb $(SPARES_SELFTEST_WORK)/no_spares.odb
+
+# Die picture of the spare groups by clock domain, with the worst point, and its table
+SPARE_PICTURE_ODB ?= $(SPARES_ODB)
+SPARE_PICTURE_WORK ?= $(CHECKS_WORK)/spare_picture
+SPARE_PICTURE_PYTHON ?= $(or $(PYTHON_EXE),python3)
+
+spare-picture:
+	$(SPARE_PICTURE_PYTHON) $(CHECKS_ROOT)/scripts/spare_picture.py --odb $(SPARE_PICTURE_ODB) \
+	  --work $(SPARE_PICTURE_WORK) --openroad 'openroad -exit -no_splash -threads 1'
 
 # Hand-off views: ports, size and corners agree (after make views)
 VIEWS_DIR ?= $(CHECKS_ROOT)/build/flow/views
