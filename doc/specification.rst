@@ -289,8 +289,16 @@ slew limit. The tree builder places repeaters every 250 um in clusters of
 at most eight sinks within 100 um and adds no dummy loads, and every buffer
 that drives only register clock pins is then made ``sg13g2_buf_2``, or
 ``buf_4`` or its own size where a clock pin would see more than 150 ps at
-slow. ``cfg_clk`` gets a chain of buffers at its root to match
-``core_clk``'s mean insertion delay, measured again after legalization. A
+slow. The tree builder balances each clock gate's branch with delay
+buffers ahead of the gate, sized on its own estimate before the leaves are
+split and resized. Each ``core_clk`` gate whose registers are then centred
+more than 30 ps from the ungated registers at slow is moved onto the tree net
+that makes up the difference, or gets a delay buffer of its own where no later
+net is in reach, and the delay buffers left idle are taken out. A net that a
+new tap would load past the same 150 ps at slow takes no gate. The SRAM taps
+are then chosen on the balanced tree, and ``cfg_clk`` gets a chain of buffers
+at its root to match ``core_clk``'s mean insertion delay, measured again after
+legalization. A
 scripted repair after detailed routing (``flow/eco.tcl``, part of ``make
 gds``) times the extracted wires at each corner's RC, moves the ``cfg_clk``
 chain by whole buffers, delays the registers at ports that arrive more than
@@ -510,6 +518,102 @@ which are the block's supply pins and meet the chip grid. Metal5 is also a
 signal layer, so Metal5 straps over the core area are added only if the static
 drop calls for them. The limit is 2% per rail, shared with the chip grid above,
 whose drop adds to the block's.
+
+Spare cells and metal revision
+------------------------------
+
+The layout carries spare cells so that a functional fix after the base layers
+are made needs new metal masks only. They stand in groups spread over the
+standard-cell rows, so that a change of about 100 logic gates and 16
+flip-flops finds its cells within 300 um of any point of the rows, the die
+edges and the corner channels included. Each group holds the cells below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - kind
+     - cell
+     - per group
+     - inputs
+   * - ``inv``
+     - ``sg13g2_inv_1``
+     - 4
+     - tie-low
+   * - ``nand``
+     - ``sg13g2_nand2_1``
+     - 4
+     - tie-low
+   * - ``nor``
+     - ``sg13g2_nor2_1``
+     - 4
+     - tie-high
+   * - ``xor``, ``xnor``
+     - ``sg13g2_xor2_1``, ``sg13g2_xnor2_1``
+     - 2, 1
+     - tie-low
+   * - ``mux``
+     - ``sg13g2_mux2_1``
+     - 2
+     - tie-low
+   * - ``aoi``, ``oai``
+     - ``sg13g2_a21oi_1``, ``sg13g2_o21ai_1``
+     - 2, 1
+     - tie-low, tie-high
+   * - ``buf``
+     - ``sg13g2_buf_4``
+     - 1
+     - tie-low
+   * - ``diode``
+     - ``sg13g2_antennanp``
+     - 2
+     - unconnected
+   * - ``flop``
+     - ``sg13g2_sdfrbp_1``
+     - 4
+     - data on tie-low, scan chained
+   * - ``gate``
+     - ``sg13g2_slgcp_1``
+     - 1
+     - enable on tie-low, test enable on ``scan_en``
+   * - ``tiehi``, ``tielo``
+     - ``sg13g2_tiehi``, ``sg13g2_tielo``
+     - 2, 5
+     - at most eight loads each, the Liberty's fanout limit
+
+Instances are named ``spare_<group>_<kind><n>`` (for example
+``spare_g017_nand2``), so that an ECO's frozen-layout check can list the
+spares it uses. The logic spares and diodes are placed after global
+placement, legalized where they stand and kept (``dont_touch``), with every
+output open.
+
+The spare flops are wired when the base is built, because a metal-only change
+can neither add a sink to a clock, reset or scan-enable net that already
+drives eight nor resize the buffer that drives it. Each group's flops sit
+behind the group's own clock gate, on the clock of the registers around the
+group (``cfg_clk`` near the AXI slave and the register file, ``core_clk``
+elsewhere), so the tree builder gives them a branch of their own. Their reset
+is the domain's synchronized reset, and they are stitched into the eight
+chains like every other flop. In operation the gates are closed, so the
+spares cost only the gates' clock pins, the tree that reaches them and
+leakage.
+
+To take a spare flop into use, an ECO moves its ``D`` from the tie-low cell
+to the new logic, takes its ``Q`` (which also drives the next flop's scan
+input and keeps doing so), and moves the gate's enable from the tie-low cell
+to the new load condition, or to a tie-high cell of the group for a register
+that loads on every edge. The other flops of the group then load with it, so
+their ``D`` stays tied and they hold zero after a reset. The reset, the clock
+and the scan enable are not touched.
+
+The low four bits of ``ID`` are the metal revision. They come from
+``rtb_revision``: for each bit a tie-high and a tie-low cell side by side,
+both kept, with the bit's net on one of them. The value is 1, so ``ID`` reads
+``0x4A520001``. A metal-only ECO changes a bit by moving its net to the other
+cell with one via or strap. A revision change is a change of function, so it
+comes with the ECO's patch of the ``REVISION`` parameter of ``rtb_revision``
+and of the testbench's expected ``ID``. The flow's dead-logic removal and tie
+repair leave the revision cells alone (``flow/keep_ties.tcl``), and the tie
+repair runs before the spare groups exist.
 
 Sizing
 ------

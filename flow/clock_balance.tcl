@@ -1,6 +1,7 @@
 # After legalization: match cfg_clk's mean register arrival to core_clk's
 # again, adding or taking out chain buffers at cfg_clk's root one at a time.
-# Uses the procedures of flow/clock_tuning.tcl from the same session.
+# Uses the procedures of flow/clock_common.tcl and flow/clock_tuning.tcl from
+# the same session.
 
 # Take out the chain buffer next to the port: its loads go back on the port net
 proc shorten_chain {port_net} {

@@ -1,70 +1,14 @@
-# Clock tuning after the tree is built, before timing repair. The SRAM clock
-# pins are moved onto buffers of their own that arrive about 0.5 ns ahead of
-# the registers around each SRAM, and cfg_clk gets a delay chain at its root so
-# that its mean insertion delay matches core_clk's within 100 ps.
+# Clock tuning after the tree is built and its gated branches balanced,
+# before timing repair. The SRAM clock pins are moved onto buffers of their own
+# that arrive about 0.5 ns ahead of the registers around each SRAM, and cfg_clk
+# gets a delay chain at its root so that its mean insertion delay matches
+# core_clk's within 100 ps.
 
-# The flow sources this file inside a procedure, so what the procedures below
-# share lives in the global namespace.
 set sram_master RM_IHPSG13_2P_1024x32_c2_bm_bist
 set sram_lead 0.5
 set balance_tolerance 0.05
 set sram_buffer_master sg13g2_buf_8
 set ::chain_master sg13g2_buf_2
-set ::tuning_db [ord::get_db]
-set ::tuning_block [ord::get_db_block]
-set ::tuning_count 0
-set tuning_block $::tuning_block
-
-# Late rising arrival of the clock at a pin, at the slow corner, in ns
-proc slow_arrival {pin {required 1}} {
-  set vertex [lindex [$pin vertices] 0]
-  set paths [$vertex path_iterator rise max]
-  set found ""
-  while {[$paths has_next]} {
-    set path [$paths next]
-    if {[regexp {^\d+ slow } [$path tag]]} {
-      set found [expr {[$path arrival] * 1e9}]
-    }
-  }
-  $paths finish
-  if {$found eq "" && $required} {
-    utl::error FLW 930 "No slow-corner clock arrival at [get_full_name $pin]"
-  }
-  return $found
-}
-
-proc mean_register_arrival {clock} {
-  set total 0.0
-  set count 0
-  foreach pin [all_registers -clock $clock -clock_pins] {
-    if {![regexp {^sg13g2_s?df} [get_property [get_cells -of_objects $pin] ref_name]]} continue
-    set total [expr {$total + [slow_arrival $pin]}]
-    incr count
-  }
-  if {$count == 0} {
-    utl::error FLW 931 "No registers on $clock"
-  }
-  return [expr {$total / $count}]
-}
-
-proc new_clock_buffer {master_name input_net location} {
-  global tuning_block tuning_db tuning_count
-  incr tuning_count
-  set master [$tuning_db findMaster $master_name]
-  set inst [odb::dbInst_create $tuning_block $master clock_tuning_buffer_$tuning_count]
-  set net [odb::dbNet_create $tuning_block clock_tuning_net_$tuning_count]
-  $net setSigType CLOCK
-  [$inst findITerm A] connect $input_net
-  [$inst findITerm X] connect $net
-  $inst setLocation {*}$location
-  $inst setPlacementStatus PLACED
-  return [list $inst $net]
-}
-
-proc pin_location {iterm} {
-  lassign [$iterm getAvgXY] ok x y
-  return [list $x $y]
-}
 
 # Registers right beside an SRAM: those that drive its address pins and those
 # that take its read data

@@ -86,7 +86,7 @@ for row in registers:
         row["leaf_kind"] = LEAF_KINDS[kind(leaf)]
     row["gate"] = ([name for name in path if kind(name) == "gate"] or ["none"])[-1]
     # Gates of one generate loop are listed together
-    row["family"] = re.sub(r"\[\d+\]", "[*]", row["gate"])
+    row["family"] = "spare group gates" if row["gate"].startswith("spare_") else re.sub(r"\[\d+\]", "[*]", row["gate"])
     row["depth"] = sum(1 for name in path if kind(name) != "gate")
 
 
@@ -107,6 +107,14 @@ for clock in args.clocks:
         summary = f"{clock} {corner}: {len(sinks)} registers, {spread([row[corner] for row in sinks])}"
         lines.append(summary)
         print(summary)
+        # The spare flops' gates are closed in operation, so the spread that
+        # functional timing sees leaves them out
+        working = [row[corner] for row in sinks if row["family"] != "spare group gates"]
+        if len(working) < len(sinks):
+            summary = (f"{clock} {corner}, without the {len(sinks) - len(working)} spare flops: "
+                       f"{len(working)} registers, {spread(working)}")
+            lines.append(summary)
+            print(summary)
     for key, title in (("leaf_kind", "cell driving the register"), ("family", "clock gate"),
                        ("depth", "buffers from the port")):
         lines.append("")

@@ -16,9 +16,12 @@ set sdc [expr {[info exists ::env(CLOCK_PICTURE_SDC)] ? $::env(CLOCK_PICTURE_SDC
 set work $::env(CLOCK_PICTURE_WORK)
 set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
 set sram $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_2P_1024x32_c2_bm_bist
+# The flow's Liberty copies (flow/liberty_copy.py), in which the spare flops
+# behind their closed gates have a clock as in shift
+set liberty [expr {[info exists ::env(JALORI_LIBERTY)] ? $::env(JALORI_LIBERTY) : "$::env(JALORI_ROOT)/build/flow/liberty"}]
 set libraries [dict create \
-  slow [list $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib ${sram}_slow_1p08V_125C.lib] \
-  fast [list $platform/lib/sg13g2_stdcell_fast_1p32V_m40C.lib ${sram}_fast_1p32V_m55C.lib]]
+  slow [list $liberty/sg13g2_stdcell_slow_1p08V_125C.lib ${sram}_slow_1p08V_125C.lib] \
+  fast [list $liberty/sg13g2_stdcell_fast_1p32V_m40C.lib ${sram}_fast_1p32V_m55C.lib]]
 foreach file [list $odb {*}[dict get $libraries slow] {*}[dict get $libraries fast] $platform/setRC.tcl] {
   if {![file exists $file]} { fail "missing $file" }
 }
