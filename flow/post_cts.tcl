@@ -4,6 +4,7 @@ read_sdc $::env(JALORI_FLOW_SDC)
 # The gates are balanced on the split and resized leaves, and the SRAM taps
 # and the cfg_clk chain are chosen on the balanced tree
 source $::env(JALORI_ROOT)/flow/clock_common.tcl
+source $::env(JALORI_ROOT)/flow/clock_spares.tcl
 source $::env(JALORI_ROOT)/flow/clock_leaves.tcl
 source $::env(JALORI_ROOT)/flow/clock_resize.tcl
 source $::env(JALORI_ROOT)/flow/clock_gates.tcl
