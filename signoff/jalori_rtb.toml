@@ -21,13 +21,15 @@ synth = "build/flow/results/ihp-sg13g2/jalori_rtb/base/1_2_yosys.v"
 odb = "build/flow/results/ihp-sg13g2/jalori_rtb/$variant/6_final.odb"
 gds = "build/flow/results/ihp-sg13g2/jalori_rtb/$variant/6_final.gds"
 
+# The spare flops' gates are closed in operation and open in shift; the second
+# file of each mode states that for the timer (constraints/jalori_rtb_spares_*.sdc)
 [[mode]]
 name = "func"
-sdc = ["constraints/jalori_rtb_func.sdc"]
+sdc = ["constraints/jalori_rtb_func.sdc", "constraints/jalori_rtb_spares_func.sdc"]
 
 [[mode]]
 name = "shift"
-sdc = ["constraints/jalori_rtb_shift.sdc"]
+sdc = ["constraints/jalori_rtb_shift.sdc", "constraints/jalori_rtb_spares_shift.sdc"]
 
 [[macro]]
 name = "RM_IHPSG13_2P_1024x32_c2_bm_bist"
