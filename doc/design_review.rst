@@ -219,3 +219,55 @@ plan was corrected for each case below before the work started.
        one cycle for the read-data registers.
      - the testbench runs ``capture`` and ``workload``, and gatesim on both
        netlists
+   * - E1
+     - Spare ``sg13g2_sdfrbp_1`` cells present when the chains are stitched
+       are taken as scan flops with their clock traced to a tie cell, which
+       stops the stitcher. Added after stitching, they are flops on no chain,
+       which the floorplan and scan checks fail.
+     - serious
+     - The spare flops are created with their groups after global placement,
+       ahead of the stitcher, behind their own clock gates on the domain's
+       clock, and are stitched into the chains like every other flop.
+     - the scan check on the final netlist (``make check-scan``) and the
+       floorplan check in CI
+   * - E2
+     - A metal-only ECO that turns a spare flop with a tied clock into a
+       register must hang it on a clock leaf, reset and scan-enable net that
+       already drive eight sinks, and cannot resize their buffers, so slew or
+       load fails.
+     - serious
+     - The spare flops are wired at the base: clock through a gate of the
+       group with its enable tied low and its test enable on ``scan_en``, the
+       domain's synchronized reset, scan stitched. An ECO changes only D, Q
+       and the gate's enable.
+     - sign-off's electrical and clocks checks on release 1.2 and on the
+       qualification trial
+   * - E3
+     - A trial that moves a revision bit changes ``ID``, which the locked
+       bench reads as ``0x4A520001``, and equivalence against the unpatched
+       netlist fails. With ``ID`` a constant in the RTL, synthesis folds it
+       into the read multiplexer and leaves no net to re-strap.
+     - serious
+     - The revision bits come from ``rtb_revision``, a kept module of tie
+       cells. A revision change is a change of function with its patch of
+       RTL and bench. The qualification trial makes a change of no function
+       and passes the whole configuration.
+     - the qualification trial's sign-off run (frozen, bench, equivalence)
+   * - E4
+     - A 100-gate ECO reroutes hundreds of nets, and the routed ECO of
+       release 1.0 needed antenna diodes on five nets. ``repair_antennas``
+       adds diode cells, which changes the base layers, and without them the
+       antenna check fails.
+     - serious
+     - Each spare group holds two unconnected antenna diodes. A metal-only
+       route mends antennas only with these or by a layer change.
+     - the antenna and frozen checks on the qualification trial, which
+       reroutes a long net
+   * - E5
+     - With groups on a 180 um grid whose outer row sits half a pitch in, a
+       point on the south edge among the I/O registers has 4 to 6 groups
+       within 300 um, so 8 to 12 flops and 44 to 66 gates against 16 and 100.
+     - minor
+     - Groups are added beyond the grid wherever a point of the rows has too
+       few in reach, and the capacity is measured over the whole area.
+     - ``make check-spares`` on the final database (own checks)

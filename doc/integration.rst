@@ -311,6 +311,25 @@ at each:
 The typical corner is timed at sign-off but has no Liberty view in the
 hand-off, so the chip can time the block at slow and fast only.
 
+Spare cells and metal revision
+------------------------------
+
+From release 1.2 the layout carries 140 spare groups for metal-only fixes
+(specification, Spare cells and metal revision). Every point of the
+standard-cell rows has at least 105 spare logic gates and 20 spare flops
+within 300 um. The groups are named ``spare_<group>_<kind><n>``, so an ECO's
+frozen-layout check can list the cells it uses. Their logic inputs sit on the
+group's own tie cells and their outputs are open, and each group holds two
+unconnected antenna diodes for the reroute. The spare flops are scan flops on
+the chains, behind a clock gate of their own with its enable tied low, so
+they hold zero in operation and shift with the others.
+
+The low four bits of ``ID`` are the metal revision, now 1 (``ID`` reads
+``0x4A520001``). Each bit is a tie-high and a tie-low cell side by side in
+``rtb_revision``, with the bit's net on one of them, so a later metal-only
+release can step the revision with one via or strap per bit. Software should
+read the revision from ``ID`` rather than assume it.
+
 Test
 ----
 

@@ -289,7 +289,9 @@ slew limit. The tree builder places repeaters every 250 um in clusters of
 at most eight sinks within 100 um and adds no dummy loads, and every buffer
 that drives only register clock pins is then made ``sg13g2_buf_2``, or
 ``buf_4`` or its own size where a clock pin would see more than 150 ps at
-slow. The tree builder balances each clock gate's branch with delay
+slow. Each spare group's gate drives its four flops directly: the buffers
+and the non-default rule that the tree builder puts behind it are taken out.
+The tree builder balances each clock gate's branch with delay
 buffers ahead of the gate, sized on its own estimate before the leaves are
 split and resized. Each ``core_clk`` gate whose registers are then centred
 more than 30 ps from the ungated registers at slow is moved onto the tree net
@@ -298,8 +300,7 @@ net is in reach, and the delay buffers left idle are taken out. A net that a
 new tap would load past the same 150 ps at slow takes no gate. The SRAM taps
 are then chosen on the balanced tree, and ``cfg_clk`` gets a chain of buffers
 at its root to match ``core_clk``'s mean insertion delay, measured again after
-legalization. A
-scripted repair after detailed routing (``flow/eco.tcl``, part of ``make
+legalization. A scripted repair after detailed routing (``flow/eco.tcl``, part of ``make
 gds``) times the extracted wires at each corner's RC, moves the ``cfg_clk``
 chain by whole buffers, delays the registers at ports that arrive more than
 0.35 ns ahead of their mean, steps down the clock buffer of an SRAM that
@@ -362,7 +363,14 @@ synchronously instead.
 In ``shift`` mode both clocks run at 20 MHz (50 ns) from the tester, and
 ``scan_en`` and ``test_mode`` are 1. Eight chains (six on ``core_clk``, two on
 ``cfg_clk``) are stitched by placement, with no chain crossing a clock domain or
-ending on a synchronizer's first stage. The SRAM BIST inputs are tied inactive
+ending on a synchronizer's first stage. The spare flops (Spare cells and metal
+revision) are on the chains like every other flop: their gates open in shift
+through the test enable. The kit's Liberty gives the clock gate's output only
+as a state function, and the timer then takes a gate whose enable is tied low
+as closed whatever its test enable. The layout's timing sessions therefore read
+run-time copies of the cell Liberty in which the gate's output also has the
+function CLK and (GATE or SCE), so that the shift paths through the spare flops
+are timed and repaired. The SRAM BIST inputs are tied inactive
 and ``A_DLY`` and ``B_DLY`` tied high, as the SRAM datasheet requires.
 
 Timing budgets
@@ -585,6 +593,19 @@ Instances are named ``spare_<group>_<kind><n>`` (for example
 spares it uses. The logic spares and diodes are placed after global
 placement, legalized where they stand and kept (``dont_touch``), with every
 output open.
+
+A group holds 21 logic gates and 4 flops, so five groups in reach give 105
+gates and 20 flops. The groups stand on a 180 um grid, each point taken to the
+nearest row, and more groups are added, at least 45 um from the others, until
+every point of the rows has five groups within 270 um. The 30 um below the
+300 um of the rule cover the group's own extent and legalization. That gives
+140 groups, 4,900 cells and 0.080 mm2 of cell area, about 1.5 points of
+utilization. A group inside the south I/O band joins the band's placement
+region. The groups are legalized before the placement improvement and then
+held in place (``FIRM``), so later legalizations leave them where they are.
+The rows of the two strips beside the north SRAM row, 10.56 um wide and too
+narrow for a scan flop, are cut. ``make check-spares`` measures the capacity
+on the final database over every third row at 10 um steps.
 
 The spare flops are wired when the base is built, because a metal-only change
 can neither add a sink to a clock, reset or scan-enable net that already
