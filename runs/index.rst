@@ -204,3 +204,23 @@ and its ``record`` check compares later runs with it.
      - 0
      - 0.763
      - r13_power_recovery.rst
+   * - r15a spare groups on release 1.1's tree steps (trial, stopped)
+     - 0982e31
+     - detailed routing stopped after 19 passes on two Metal2 shorts between a spare gated clock's rule net and a spare tie net
+     - -0.152 (global route)
+     -
+     -
+     - 0
+     - 2
+     -
+     - r15_eco_readiness.rst
+   * - r15 spare groups, balanced gated branches (release 1.2 layout, in progress)
+     - 1804db7
+     - detailed routing, 38 violations after six passes when this row was written
+     -
+     -
+     -
+     - 0
+     - 38
+     -
+     - r15_eco_readiness.rst

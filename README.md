@@ -13,10 +13,42 @@ uses it four times.
 **RTL freeze: commit e943162.** The RTL files of that commit are frozen. From
 here on an RTL change needs a reason from a report, a review or a failing
 test, written in its commit and in its run record (`runs/r08_rtl_freeze.rst`).
-One change has been made since: commit eebaefa puts clock gates on the
-registers that load in few cycles, for the power recovery of release 1.1,
-with its reason from `runs/r12_power_baseline.rst` ("Power by unit", "Clock
-gates in the workload") and its record in `runs/r13_power_recovery.rst`.
+Two changes have been made since: commit eebaefa puts clock gates on the
+registers that load in few cycles, for the power recovery of release 1.1
+(`runs/r13_power_recovery.rst`), and commit 8073412 takes the low four bits
+of `ID` from metal revision cells (`rtb_revision`), for design review case E3
+(`runs/r15_eco_readiness.rst`).
+
+## Release 1.2 (in progress)
+
+Release 1.2 is a new base layout for metal-only ECOs, with the function,
+outline, pins, clocks, latency and throughput of release 1.1. Release 1.1
+(below) stays the signed-off release until release 1.2's run has passed.
+
+* RTL (8073412): `rtb_revision`, a tie-high and a tie-low cell side by side
+  for each of the low four bits of `ID`, the bit's net on one of them; `ID`
+  still reads 0x4A520001.
+* Flow (0982e31): 140 spare groups of 35 cells over the standard-cell rows
+  (`flow/spares.tcl`, `flow/spare_sites.py`, `flow/spare_legalize.tcl`):
+  21 logic gates, 2 antenna diodes, 4 scan flops behind the group's own
+  clock gate (enable tied low, test enable on `scan_en`) and 7 tie cells
+  each. The spare flops are on the eight chains. The revision cells are kept
+  out of dead-logic removal and the tie repair (`flow/keep_ties.tcl`).
+* Clock tree (d9a7245, 1804db7): the gated branches of `core_clk` balanced
+  after the leaves are sized (`flow/clock_gates.tcl`), and the spare gates
+  driving their flops without tree buffers (`flow/clock_spares.tcl`).
+* Constraints (a02063e): the spare gates stated closed in `func` and open in
+  `shift` for the timer, in a second SDC file of each mode.
+* Checks: `make check-spares` (in the own checks) measures the spare capacity
+  and the revision cells on the final database; `make spare-picture` draws
+  the groups.
+
+On the release 1.2 placement every point of the rows has at least 105 spare
+logic gates and 20 spare flops within 300 um (`make check-spares` on
+`3_place.odb`, worst point at (2258.05, 32.13) um on the south edge), and
+the tree stage spreads the `core_clk` registers over 0.536 ns at slow, spare
+flops included (wires from placement). What has run on the routed layout and
+what is still open is listed under Open below.
 
 ## Release 1.1
 
@@ -150,34 +182,51 @@ Figures from the release layout, run r14: `signoff run signoff/jalori_rtb.toml
 | clean rebuild reproduces the layout | r10b and r12 reproduced r10 and r11. r14 was built once from an empty build folder, with its ECO stage redone after each ECO change; a second clean rebuild of r14 was not run | r10b, r12, r14 |
 
 Closed: the specification, interface, integration notes and review table
-(cases P1 to P5 of the power recovery among them); the full RTL, with one
-change since the freeze for clock gates; the testbench and reference model,
-an extra bench for the capture's write schedule, and no surviving mutant; the
-constraints for both modes; the locked outline; the floorplan, grid, scan,
-placement, clock trees planned for power, routing and a post-route ECO that
-reroutes only the nets it changes and balances the port registers and SRAM
-clocks; the hand-off views, committed and held to the layout by sign-off; the
-pin tables and pin-order check; the power recovery of release 1.1 on both
-bases, with its record (`runs/r13_power_recovery.rst`); release 1.1 signed
-off with the verdict SIGNOFF PASS and nothing pending; every own check;
-coverage in CI.
+(cases P1 to P5 of the power recovery and E1 to E5 of the ECO readiness among
+them); the full RTL, with two changes since the freeze (clock gates, metal
+revision cells); the testbench and reference model, an extra bench for the
+capture's write schedule, and no surviving mutant; the constraints for both
+modes, with the spare gates stated for each; the locked outline; the
+floorplan, grid, scan, placement with spare groups, clock trees planned for
+power with balanced gated branches, routing and a post-route ECO that
+reroutes only the nets it changes; the hand-off views of release 1.1,
+committed and held to the layout by sign-off; the pin tables and pin-order
+check; release 1.1 signed off with the verdict SIGNOFF PASS and nothing
+pending; every own check, the spare-capacity check among them; coverage in
+CI.
 
 Open:
 
+* release 1.2 is not signed off yet. Its layout (run r15, a clean clone of
+  1804db7 with an empty build folder) was still in detailed routing when this
+  README was written, with 38 violations left after six passes, all in one
+  spot of the register file around (1000 to 1150, 900 to 1000) um where the
+  `cfg_clk` gates' root nets, a spare group and the metal revision cells
+  meet. The first routed run (before the tree change) had stopped on two
+  Metal2 shorts nearby, which commit 1804db7 removed. Still to run on the
+  routed layout: the post-route ECO, the views, the whole sign-off with
+  `--record`, the own checks, the operating points with the spares' share of
+  the power, the clock and layout pictures, the qualification trial with its
+  own configuration, and the release run. The Targets table below is still
+  release 1.1's (run r14);
+* the qualification trial (a metal-only change of no function on the release
+  layout, with a `[frozen]` table) has no routed release 1.2 layout to run
+  on yet;
+* the spares' clock cost is measured only at the tree stage so far: with the
+  spare gates in the tree and no buffers behind them, the `core_clk` tree has
+  1,357 buffers against 1,767 without the tree change, and a power figure of
+  the routed layout against release 1.1's 61.07 mW (bar 63.8 mW) and the
+  estimate's 72.42 mW (bar 73.1 mW) is still to come;
 * tool: sign-off's power figure weighs each condition of a cell's internal
   power by the product of its pins' duties, and adds the scan flip-flops'
   unconditioned clock-pin energy in every state. Each SRAM port's enables are
   one net, so the timer counts a port enabled in a share d of the cycles as d
   squared. With capture running it gives 61.07 mW where the Liberty's
   conditions give about 72.4 mW (SRAMs +16.0 mW, register clock pins
-  -4.7 mW). No check fails on it, so there is no pending row. The release
-  meets its bar on both figures, and `make check-power-estimate` holds the
-  estimate in the own checks;
-* the kit's extra DRC rules on release 1.1's layout (Hand-off);
-* the core_clk registers spread over 1.25 ns at slow (r12: 0.64 ns), with the
-  slot and capture gates late and the lane gate early. Sign-off judges the
-  registers at ports (0.342 ns, limit 0.5), and hold took 1,444 buffers
-  (r12: 1,080).
+  -4.7 mW, run r14). No check fails on it, so there is no pending row, and
+  `make check-power-estimate` holds the estimate in the own checks;
+* the kit's extra DRC rules: not run on release 1.1's layout to the end, and
+  not started on release 1.2 (no GDS yet; Hand-off).
 
 ## Layout of the repository
 
@@ -213,7 +262,9 @@ OpenROAD and Yosys (`read_slang`), Verilator, Icarus Verilog, KLayout, Python
 | `make gds` | the flow to GDS: routing (variant `base`), the post-route ECO (`flow/eco.tcl`, variant `eco`), fill and streaming; each stage redone only when its inputs' content changed |
 | `make base-gds` | the routed `base` variant finished and streamed without the ECO, for comparison (`signoff run ... -D variant=base`) |
 | `make views` | hand-off views: GDS, LEF, Liberty at slow and fast (a session each), netlist, SPEF, SDC |
-| `make own-checks` | the project's own checks on the latest database (outline, fanout, clock trees, scan, four-state reset, SRAM resets, views, pin order, the power estimate); `make own-checks-selftest` shows each failing on a bad input |
+| `make own-checks` | the project's own checks on the latest database (outline, fanout, clock trees, scan, four-state reset, SRAM resets, views, pin order, the power estimate, the spares); `make own-checks-selftest` shows each failing on a bad input |
+| `make check-spares` | the spare capacity (spare gates by kind and spare flops within 300 um of the worst point of the rows), the spares' wiring and the metal revision cells on the final database; its self-test removes the spares and sees it fail |
+| `make spare-picture` | the spare groups over the die by clock domain, with the worst point (`build/checks/spare_picture`) |
 | `make check-power-estimate` | the estimate with the Liberty's conditions of the sign-off run's power (`make power-breakdown`), held to release 1.1's 73.1 mW |
 | `make pin-table` | `doc/pins.rst` from the LEF of `make views` |
 | `make operating-points` | sign-off's power check at three operating points of the workload run (with capture, points only, idle) on the built layout, and their table (`build/power/operating_points.rst`) |
