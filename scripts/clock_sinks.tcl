@@ -130,13 +130,13 @@ if {$routed} {
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $rules
   write_spef $work/nominal.spef
-  foreach {corner factor} {slow 1.11 fast 0.89} {
+  foreach {corner factor} {slow 1.12 fast 0.88} {
     if {[catch {exec python3 $::env(JALORI_ROOT)/flow/spef_scale.py $work/nominal.spef $work/$corner.spef $factor} message]} {
       fail "scaling the extracted wires failed: $message"
     }
     read_spef -corner $corner $work/$corner.spef
   }
-  set wires "extracted wires, slow x1.11, fast x0.89"
+  set wires "extracted wires, slow x1.12, fast x0.88"
 } else {
   estimate_parasitics -placement
   set wires "wires estimated from placement"
