@@ -292,20 +292,54 @@ violations after the first pass to 38 after six, all in one spot of the
 register file around (1000 to 1150, 900 to 1000) um: shorts and spacing
 between the root nets of the ``cfg_clk`` gates
 (``clknet_0_u_regs.g_centre[*].g_axis[*].register_clk``, with the tree's
-non-default rule) and the register file's data nets. The spare group g058
-and the metal revision cells, both held in place, stand just north of it.
-The seventh pass had run 15 minutes without ending when this record was
-written, so the post-route ECO, the views, sign-off and the release run of
-r15 are still to come. If the spot does not clear, the next step is to keep
-spare groups and the revision cells away from the register file's gate
-cluster, or to route the gates' root nets without the rule.
+non-default rule) and the register file's data nets, just south of the held
+spare group g058 and the metal revision cells. The seventh pass, a
+stubborn-tile pass of about 30 minutes, took them to 11, and the eleventh
+to none. The antenna repair then added 48 and 1 diodes in two rounds, each
+routed clean, and detailed routing took 79 minutes of the stage's 95. That
+spot is the first thing to relieve in a later base layout.
+
+The routed base (``5_route.odb``, before the post-route ECO), counted with a
+short odb script and ``make clock-picture``; r14's figures are its final
+layout's, after its ECO:
+
+.. list-table:: Run r15 before the ECO, against release 1.1 (run r14)
+   :header-rows: 1
+
+   * - figure
+     - r14
+     - r15
+   * - cells without fill (``5_route.odb``)
+     - not counted
+     - 53,345
+   * - cell area without fill, mm2
+     - 0.7630 (final)
+     - 0.8413
+   * - utilization
+     - 53.0%
+     - 54.5%
+   * - hold buffers
+     - 1,444 (final)
+     - 1,049
+   * - buffers on clock nets, both trees
+     - not counted this way
+     - 2,316 (800 buf_2, 620 buf_4, 896 buf_8)
+   * - core_clk spread at slow, extracted wires x1.12 (``make clock-picture``)
+     - 1.248 (final)
+     - 0.615 with the spare flops, 0.607 without
+   * - core_clk spread at fast, extracted wires x0.88
+     - not recorded
+     - 0.239
+   * - core_clk - cfg_clk mean insertion at slow
+     - -0.014 (final)
+     - -0.156 before the ECO's chain steps
 
 What was not run
 ----------------
 
-On the routed release 1.2 layout nothing has been signed off yet: no
+On the routed release 1.2 layout nothing has been signed off yet: no whole
 sign-off run, no own checks on the final database, no operating points, no
-power breakdown with the spares' share, no clock picture, no views, and no
-qualification trial. The figures above come from the placed database and the
-tree stage only, with wires estimated from placement. The kit's extra DRC
-rules were not started (no GDS of release 1.2).
+power breakdown with the spares' share, no views, and no qualification trial.
+The routed figures above are the base layout's before the post-route ECO.
+The kit's extra DRC rules were not started (no GDS of release 1.2 when the
+session's work had to land).

@@ -198,17 +198,16 @@ CI.
 Open:
 
 * release 1.2 is not signed off yet. Its layout (run r15, a clean clone of
-  1804db7 with an empty build folder) was still in detailed routing when this
-  README was written, with 38 violations left after six passes, all in one
-  spot of the register file around (1000 to 1150, 900 to 1000) um where the
-  `cfg_clk` gates' root nets, a spare group and the metal revision cells
-  meet. The first routed run (before the tree change) had stopped on two
-  Metal2 shorts nearby, which commit 1804db7 removed. Still to run on the
-  routed layout: the post-route ECO, the views, the whole sign-off with
-  `--record`, the own checks, the operating points with the spares' share of
-  the power, the clock and layout pictures, the qualification trial with its
-  own configuration, and the release run. The Targets table below is still
-  release 1.1's (run r14);
+  1804db7 built from an empty build folder) routed clean with zero overflow,
+  after a spot of the register file around (1000 to 1150, 900 to 1000) um
+  had taken eleven detailed passes (79 minutes), and its routed base spreads
+  the `core_clk` registers over 0.615 ns at slow on the extracted wires (spare
+  flops included; release 1.1: 1.248). The post-route ECO was running when
+  the session's work landed. Still to run on the finished layout: the views,
+  the whole sign-off with `--record`, the own checks, the operating points
+  with the spares' share of the power, the clock and layout pictures, the
+  qualification trial with its own configuration, and the release run. The
+  Targets table below is still release 1.1's (run r14);
 * the qualification trial (a metal-only change of no function on the release
   layout, with a `[frozen]` table) has no routed release 1.2 layout to run
   on yet;
