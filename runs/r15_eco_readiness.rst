@@ -334,12 +334,25 @@ layout's, after its ECO:
      - -0.014 (final)
      - -0.156 before the ECO's chain steps
 
+After the post-route ECO (``eco/6_final.odb``, written at 18:31):
+
+* ``make clock-picture`` on the extracted wires scaled 1.12 at slow: the
+  core_clk registers spread over 0.617 ns at slow with the 488 spare flops
+  and 0.608 ns without them (release 1.1: 1.248 ns), and 0.240 ns at fast.
+  The picture is ``r15_core_clk_arrival.png``.
+* ``make check-spares``: PASS, the same capacity as on the placed database
+  (105 logic gates and 20 flops within 300 um of every row point), wiring
+  rules hold, metal revision 0x1.
+
+.. image:: r15_core_clk_arrival.png
+
 What was not run
 ----------------
 
 On the routed release 1.2 layout nothing has been signed off yet: no whole
 sign-off run, no own checks on the final database, no operating points, no
 power breakdown with the spares' share, no views, and no qualification trial.
-The routed figures above are the base layout's before the post-route ECO.
+The routed figures above are the base layout's before the post-route ECO,
+except the two items measured on the ECO's database.
 The kit's extra DRC rules were not started (no GDS of release 1.2 when the
 session's work had to land).

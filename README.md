@@ -202,8 +202,10 @@ Open:
   after a spot of the register file around (1000 to 1150, 900 to 1000) um
   had taken eleven detailed passes (79 minutes), and its routed base spreads
   the `core_clk` registers over 0.615 ns at slow on the extracted wires (spare
-  flops included; release 1.1: 1.248). The post-route ECO was running when
-  the session's work landed. Still to run on the finished layout: the views,
+  flops included; release 1.1: 1.248). After the post-route ECO the spread
+  is 0.617 ns (0.608 without the spare flops) and `make check-spares` passes
+  on the final database (`runs/r15_eco_readiness.rst`). Still to run on the
+  finished layout: the views,
   the whole sign-off with `--record`, the own checks, the operating points
   with the spares' share of the power, the clock and layout pictures, the
   qualification trial with its own configuration, and the release run. The
