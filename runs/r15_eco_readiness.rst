@@ -343,15 +343,64 @@ After the post-route ECO (``eco/6_final.odb``, written at 18:31):
 * ``make check-spares``: PASS, the same capacity as on the placed database
   (105 logic gates and 20 flops within 300 um of every row point), wiring
   rules hold, metal revision 0x1.
+* ``signoff run signoff/jalori_rtb.toml --only power,slack,clocks,electrical
+  -j 8`` in the r15 clone (not a whole run, not recorded)::
+
+      PASS  electrical   19 of 19 items passed, 219 s
+      PASS  slack        39 of 39 items passed, 220 s
+      PASS  power        4 of 4 items passed, 257 s
+      PASS  clocks       16 of 16 items passed, 408 s
+      figures: power_mw=62.208 period_ns=10 setup_slack_ns=0.95189 hold_slack_ns=0.018111
+
+* ``make check-power-estimate`` on that run's folder::
+
+      FIGURE power_estimate_mw 73.58
+      FAIL power_estimate: 73.58 mW, above 73.10 mW
+
+.. list-table:: Power at the typical corner, workload with capture (mW)
+   :header-rows: 1
+
+   * - group
+     - r14 (release 1.1)
+     - r15
+   * - SRAM macros
+     - 24.77
+     - 24.76
+   * - registers
+     - 18.94
+     - 18.90
+   * - combinational
+     - 8.50
+     - 8.43
+   * - clock network
+     - 8.85
+     - 10.10
+   * - sign-off's ``power_mw`` (bar 63.8)
+     - 61.07
+     - 62.21
+   * - estimate with the Liberty's conditions (bar 73.1)
+     - 72.42
+     - 73.58
+
+The whole rise is in the clock network (+1.25 mW): the 140 spare gates' clock
+pins and the tree branches that reach them, since the gates are closed and
+the spare flops draw nothing. Sign-off's figure stays under its bar, but the
+estimate misses its bar by 0.48 mW, so release 1.2 misses one power target as
+built. Hold at +0.018 ns (fast) is the thinnest margin of the run. The
+spares' share by gate, branch and leakage, and the operating points without
+capture and idle, were not run.
 
 .. image:: r15_core_clk_arrival.png
 
 What was not run
 ----------------
 
-On the routed release 1.2 layout nothing has been signed off yet: no whole
-sign-off run, no own checks on the final database, no operating points, no
-power breakdown with the spares' share, no views, and no qualification trial.
+On the routed release 1.2 layout no whole sign-off run has been made: only
+power, slack, clocks and electrical ran (above). Not run: the other sign-off
+checks on the final layout (equivalence, structure and crossings ran on the
+tree database only), the own checks other than the spares and the power
+estimate, the operating points, the spares' share of the power, the views,
+and the qualification trial.
 The routed figures above are the base layout's before the post-route ECO,
 except the two items measured on the ECO's database.
 The kit's extra DRC rules were not started (no GDS of release 1.2 when the

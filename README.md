@@ -204,8 +204,12 @@ Open:
   the `core_clk` registers over 0.615 ns at slow on the extracted wires (spare
   flops included; release 1.1: 1.248). After the post-route ECO the spread
   is 0.617 ns (0.608 without the spare flops) and `make check-spares` passes
-  on the final database (`runs/r15_eco_readiness.rst`). Still to run on the
-  finished layout: the views,
+  on the final database (`runs/r15_eco_readiness.rst`). Sign-off's power,
+  slack, clocks and electrical checks pass on it (power 62.21 mW, bar
+  63.8; setup +0.952 ns, hold +0.018 ns), but the estimate with the
+  Liberty's conditions is 73.58 mW, over its bar of 73.1 mW by 0.48 mW: the
+  spare gates and their tree branches add 1.25 mW to the clock network.
+  Still to run on the finished layout: the views,
   the whole sign-off with `--record`, the own checks, the operating points
   with the spares' share of the power, the clock and layout pictures, the
   qualification trial with its own configuration, and the release run. The
@@ -213,11 +217,9 @@ Open:
 * the qualification trial (a metal-only change of no function on the release
   layout, with a `[frozen]` table) has no routed release 1.2 layout to run
   on yet;
-* the spares' clock cost is measured only at the tree stage so far: with the
-  spare gates in the tree and no buffers behind them, the `core_clk` tree has
-  1,357 buffers against 1,767 without the tree change, and a power figure of
-  the routed layout against release 1.1's 61.07 mW (bar 63.8 mW) and the
-  estimate's 72.42 mW (bar 73.1 mW) is still to come;
+* the power estimate of release 1.2 misses its bar (73.58 against 73.1 mW,
+  `make check-power-estimate` fails on run r15); the spare gates' clock pins
+  and branches are the whole rise, and reducing them is the next step;
 * tool: sign-off's power figure weighs each condition of a cell's internal
   power by the product of its pins' duties, and adds the scan flip-flops'
   unconditioned clock-pin energy in every state. Each SRAM port's enables are
