@@ -78,7 +78,11 @@ module jalori_rtb #(
     .rst_n_out (cfg_rst_sync_n)
   );
 
-  rtb_reset_sync u_core_reset_to_cfg (
+  // The core reset as the register file sees it asserts at a cfg_clk edge as
+  // well, so that it changes the write and read decisions only at edges
+  rtb_reset_sync #(
+    .SYNC_ASSERT (1'b1)
+  ) u_core_reset_to_cfg (
     .clk       (cfg_clk),
     .rst_n_in  (core_rst_n),
     .test_mode (test_mode),
@@ -157,6 +161,7 @@ module jalori_rtb #(
   ) u_point (
     .clk              (core_clk),
     .rst_n            (point_rst_n),
+    .control_rst_n    (core_rst_sync_n),
     .scan_en          (scan_en),
     .seq_x            (seq_x),
     .seq_y            (seq_y),

@@ -6,7 +6,7 @@
 module rtb_axi_regs (
   input  logic                       clk,
   input  logic                       rst_n,
-  input  logic                       core_reset_active,
+  input  logic                       core_reset_active,  // changes at cfg_clk edges only
   input  logic                       scan_en,
   input  logic [11:0]                s_axi_awaddr,
   input  logic                       s_axi_awvalid,
@@ -25,7 +25,7 @@ module rtb_axi_regs (
   output logic [1:0]                 s_axi_rresp,
   output logic                       s_axi_rvalid,
   input  logic                       s_axi_rready,
-  input  logic                       points_busy,
+  input  logic                       points_busy,  // changes at core_clk edges only
   input  logic [31:0]                capture_status,
   input  logic [15:0]                dropped_requests,
   input  logic [15:0]                ignored_strobes,
@@ -225,7 +225,12 @@ module rtb_axi_regs (
   end
 
   // control pulses
-  always_ff @(posedge clk or negedge rst_n) begin
+  // Cleared at a cfg_clk edge, never by the reset's assertion: they feed the
+  // capture's restart on core_clk, which a cfg reset does not reset, so they
+  // change only at clock edges, and a CONTROL write whose handshake completed
+  // before a cfg reset is still carried out. They clear themselves one cycle
+  // after the handshake in any case.
+  always_ff @(posedge clk) begin
     if (!rst_n) begin
       control_restart <= 1'b0;
       control_clear <= 1'b0;

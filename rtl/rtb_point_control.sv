@@ -9,6 +9,7 @@ module rtb_point_control #(
 ) (
   input  logic                    clk,
   input  logic                    rst_n,
+  input  logic                    control_rst_n,
   input  logic                    scan_en,
   input  logic [15:0]             seq_x,
   input  logic [15:0]             seq_y,
@@ -80,7 +81,11 @@ module rtb_point_control #(
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // Cleared at a clock edge, never by the reset's assertion: the register
+  // file's write decision on cfg_clk reads it, and a core reset does not reset
+  // that decision. A point abandoned by a reset is no longer busy from the
+  // first core_clk edge of the reset.
+  always_ff @(posedge clk) begin
     if (!rst_n) begin
       points_busy <= 1'b0;
     end else begin
@@ -173,9 +178,11 @@ module rtb_point_control #(
 
   // control pulses from the cfg_clk domain
   // CONTROL bits stay high for a whole cfg_clk cycle, two core cycles, so only
-  // their rising edge acts.
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  // their rising edge acts. The seen flags take the capture's reset
+  // (control_rst_n, the core reset alone), as the CONTROL bits are cleared only
+  // at clock edges: a cfg reset then changes neither pulse between two edges.
+  always_ff @(posedge clk or negedge control_rst_n) begin
+    if (!control_rst_n) begin
       restart_seen <= 1'b0;
       clear_seen <= 1'b0;
     end else begin

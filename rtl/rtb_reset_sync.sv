@@ -1,5 +1,10 @@
-// Two-stage reset synchronizer, bypassed in test mode
-module rtb_reset_sync (
+// Two-stage reset synchronizer, bypassed in test mode. With SYNC_ASSERT the
+// reset is taken like data, so the output asserts at a clock edge too, two
+// edges after the input falls; otherwise it asserts at once and releases at
+// the second edge.
+module rtb_reset_sync #(
+  parameter bit SYNC_ASSERT = 1'b0
+) (
   input  logic clk,
   input  logic rst_n_in,
   input  logic test_mode,
@@ -8,11 +13,17 @@ module rtb_reset_sync (
 
   logic [1:0] stage;
 
-  always_ff @(posedge clk or negedge rst_n_in) begin
-    if (!rst_n_in) begin
-      stage <= 2'b00;
-    end else begin
-      stage <= {stage[0], 1'b1};
+  if (SYNC_ASSERT) begin : g_sync_assert
+    always_ff @(posedge clk) begin
+      stage <= {stage[0], rst_n_in};
+    end
+  end else begin : g_async_assert
+    always_ff @(posedge clk or negedge rst_n_in) begin
+      if (!rst_n_in) begin
+        stage <= 2'b00;
+      end else begin
+        stage <= {stage[0], 1'b1};
+      end
     end
   end
 
