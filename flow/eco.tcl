@@ -28,7 +28,15 @@ set block [ord::get_db_block]
 
 # Wires extracted with the flow's nominal rules, then scaled for each corner
 # as sign-off times them: maximum RC at the slow corner, minimum at the fast
-set rc_scale [dict create slow 1.12 fast 0.88]
+package require json
+set channel [open $::env(JALORI_ROOT)/flow/rc_scale.json]
+set rc_scale [json::json2dict [read $channel]]
+close $channel
+foreach corner {slow fast} {
+  if {![dict exists $rc_scale $corner] || ![string is double -strict [dict get $rc_scale $corner]]} {
+    utl::error FLW 955 "ECO: flow/rc_scale.json has no wire scale for the $corner corner"
+  }
+}
 proc extract {name} {
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $::env(RCX_RULES)

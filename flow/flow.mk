@@ -98,6 +98,7 @@ base-gds: route
 eco: route
 	$(FLOW_STAMP) $(FLOW_STAMPS)/eco \
 	  --inputs $(addprefix $(FLOW_RESULTS)/,5_route.odb 5_route.sdc) $(FLOW_LAYOUT) $(FLOW_ROOT)/flow/eco.tcl \
+	    $(FLOW_ROOT)/flow/rc_scale.json \
 	  --outputs $(addprefix $(FLOW_ECO)/,5_route.odb 5_route.sdc) \
 	  -- $(FLOW_ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(FLOW_ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco \
 	    JALORI_BASE_RESULTS=$(FLOW_RESULTS)

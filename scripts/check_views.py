@@ -1,8 +1,8 @@
 #!/usr/bin/env python3
 """Check the hand-off views of jalori_rtb against each other.
 
-Reads the views that `make views` writes (LEF, Liberty at the slow and fast
-corners, netlist, SDC) and checks that:
+Reads the views that `make views` writes (LEF, Liberty and SPEF at the slow
+and fast corners, netlist) and checks that:
 
 - every port of the netlist's top module is a pin of the LEF and of both
   Liberty files with the same direction, and nothing else is (supply pins
@@ -14,12 +14,18 @@ corners, netlist, SDC) and checks that:
 - each corner has its own delays: for every output, the fast view's largest
   clock-to-output delay is at most `--fast-ratio` of the slow view's. With
   several corners loaded in one session, write_timing_model gives the fast
-  view the slow corner's delays, which this catches.
+  view the slow corner's delays, which this catches;
+- the views were timed on sign-off's wires. Each Liberty comment names the
+  scale of its corner, which must be the one in `--rc-scale`. Both SPEF files
+  are one nominal extraction scaled, so their total capacitance and total
+  resistance, slow over fast, must match the ratio of the two scales within
+  `--scale-tolerance`, and they must hold as many nets in the same units.
 
-Prints one PASS or FAIL line per item, then the verdict, and exits non-zero on any failure, a
-missing file, or a file it cannot parse.
+Prints one PASS or FAIL line per item, then the verdict with the failed items,
+and exits non-zero on any failure, a missing file, or a file it cannot parse.
 """
 import argparse
+import json
 import re
 import sys
 
@@ -117,6 +123,73 @@ def liberty_cell(text, top):
     return pins, arcs
 
 
+def rc_scales(path):
+    try:
+        with open(path) as handle:
+            scales = json.load(handle)
+    except (OSError, ValueError) as error:
+        raise Failure(f"cannot read the wire scales {path}: {error}")
+    for corner in ("slow", "fast"):
+        value = scales.get(corner) if isinstance(scales, dict) else None
+        if isinstance(value, bool) or not isinstance(value, (int, float)) or value <= 0:
+            raise Failure(f"{path} has no wire scale for the {corner} corner")
+    return scales
+
+
+def liberty_scale(text, label):
+    match = re.search(r'^\s*comment\s*:\s*"[^"]*wires scaled by ([0-9.eE+-]+)"\s*;', text, re.M)
+    if not match:
+        raise Failure(f"the {label} Liberty comment names no wire scale")
+    try:
+        return float(match.group(1))
+    except ValueError:
+        raise Failure(f"the {label} Liberty comment has an unreadable wire scale {match.group(1)}")
+
+
+def spef_totals(path):
+    """Units, net count, total capacitance and total resistance of a SPEF file."""
+    units = {}
+    nets = 0
+    capacitance = 0.0
+    resistance = 0.0
+    section = None
+    try:
+        with open(path) as handle:
+            for number, line in enumerate(handle, 1):
+                fields = line.split()
+                if not fields:
+                    continue
+                head = fields[0]
+                if head in ("*C_UNIT", "*R_UNIT"):
+                    units[head] = " ".join(fields[1:])
+                elif head == "*D_NET":
+                    if len(fields) != 3:
+                        raise Failure(f"{path}: line {number}: unexpected *D_NET line")
+                    capacitance += float(fields[2])
+                    nets += 1
+                    section = None
+                elif head in ("*CAP", "*RES"):
+                    section = head
+                elif head in ("*CONN", "*END"):
+                    section = None
+                elif section is not None:
+                    allowed = (4,) if section == "*RES" else (3, 4)
+                    if len(fields) not in allowed or not fields[0].isdigit():
+                        raise Failure(f"{path}: line {number}: unexpected line in {section}")
+                    value = float(fields[-1])
+                    if section == "*RES":
+                        resistance += value
+    except OSError as error:
+        raise Failure(f"cannot read {path}: {error}")
+    except ValueError as error:
+        raise Failure(f"{path}: unreadable value: {error}")
+    if set(units) != {"*C_UNIT", "*R_UNIT"}:
+        raise Failure(f"{path}: no *C_UNIT or *R_UNIT line")
+    if nets == 0 or capacitance <= 0 or resistance <= 0:
+        raise Failure(f"{path}: no extracted wires ({nets} nets)")
+    return units, nets, capacitance, resistance
+
+
 def def_die(path):
     units = None
     with open(path) as handle:
@@ -146,20 +219,31 @@ def main():
                         help="the routed DEF, whose DIEAREA the LEF must have")
     parser.add_argument("--clocks", nargs="+", default=["core_clk", "cfg_clk"])
     parser.add_argument("--fast-ratio", type=float, default=0.8)
+    parser.add_argument("--slow-spef", required=True)
+    parser.add_argument("--fast-spef", required=True)
+    parser.add_argument("--rc-scale", required=True, help="sign-off's wire scale of each corner (JSON)")
+    parser.add_argument("--scale-tolerance", type=float, default=0.001,
+                        help="relative tolerance on the SPEF ratios")
     args = parser.parse_args()
 
     results = []
 
     def item(name, ok, text):
-        results.append(ok)
+        results.append((name, ok))
         print(f"{'PASS' if ok else 'FAIL'}  {name}: {text}")
 
     try:
         ports = netlist_ports(read(args.netlist), args.top)
         lef, supplies, size, klass = lef_pins(read(args.lef), args.top)
-        slow_pins, slow_arcs = liberty_cell(read(args.slow_lib), args.top)
-        fast_pins, fast_arcs = liberty_cell(read(args.fast_lib), args.top)
+        slow_text = read(args.slow_lib)
+        fast_text = read(args.fast_lib)
+        slow_pins, slow_arcs = liberty_cell(slow_text, args.top)
+        fast_pins, fast_arcs = liberty_cell(fast_text, args.top)
         die = def_die(args.def_file)
+        scales = rc_scales(args.rc_scale)
+        lib_scales = {"slow": liberty_scale(slow_text, "slow"), "fast": liberty_scale(fast_text, "fast")}
+        slow_spef = spef_totals(args.slow_spef)
+        fast_spef = spef_totals(args.fast_spef)
     except Failure as error:
         print(f"FAIL views: {error}")
         return 1
@@ -211,8 +295,25 @@ def main():
     # Outputs without a clock arc are the constant ones; list them so they are seen
     print(f"NOTE  outputs without a clock-to-output arc: {len(no_arc)} {no_arc[:12]}")
 
-    failed = results.count(False)
-    print(f"{'FAIL' if failed else 'PASS'} views: {failed} of {len(results)} items fail")
+    # Wire scale of each corner
+    for corner in ("slow", "fast"):
+        item(f"{corner} Liberty wire scale", abs(lib_scales[corner] - scales[corner]) < 1e-9,
+             f"{lib_scales[corner]:g} in the comment, sign-off's {scales[corner]:g}")
+    slow_units, slow_nets, slow_cap, slow_res = slow_spef
+    fast_units, fast_nets, fast_cap, fast_res = fast_spef
+    item("SPEF nets and units", slow_nets == fast_nets and slow_units == fast_units,
+         f"{slow_nets} nets at slow, {fast_nets} at fast; units {sorted(slow_units.values())} and "
+         f"{sorted(fast_units.values())}")
+    expected = scales["slow"] / scales["fast"]
+    for label, slow, fast in (("capacitance", slow_cap, fast_cap), ("resistance", slow_res, fast_res)):
+        ratio = slow / fast
+        item(f"SPEF {label} slow/fast", abs(ratio / expected - 1) <= args.scale_tolerance,
+             f"total {slow:.6g} over {fast:.6g}, ratio {ratio:.5f} against {expected:.5f} "
+             f"(sign-off's {scales['slow']:g} over {scales['fast']:g}, within {args.scale_tolerance:.2%})")
+
+    failed = [name for name, ok in results if not ok]
+    listed = f" ({', '.join(failed)})" if failed else ""
+    print(f"{'FAIL' if failed else 'PASS'} views: {len(failed)} of {len(results)} items fail{listed}")
     return 1 if failed else 0
 
 

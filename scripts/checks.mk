@@ -31,15 +31,15 @@ CLOCK_TREE_BAD_ODB ?= $(CHECKS_RESULTS)/3_3_place_gp.odb
   check-clock-tree check-clock-tree-selftest \
   check-scan check-scan-selftest \
   check-xprop check-xprop-rtl check-xprop-netlist check-xprop-selftest \
-  check-sram-resets check-sram-resets-selftest check-views check-views-selftest \
+  check-sram-resets check-sram-resets-selftest check-views check-views-selftest check-views-scale-selftest \
   check-pin-order check-pin-order-selftest pin-table
 
 own-checks: check-outline check-fanout check-clock-tree check-scan check-xprop check-sram-resets check-views \
   check-pin-order check-power-estimate check-spares
 
 own-checks-selftest: check-floorplan-selftest check-fanout-selftest check-clock-tree-selftest check-scan-selftest \
-  check-xprop-selftest check-sram-resets-selftest check-views-selftest check-pin-order-selftest \
-  check-power-estimate-selftest check-spares-selftest
+  check-xprop-selftest check-sram-resets-selftest check-views-selftest check-views-scale-selftest \
+  check-pin-order-selftest check-power-estimate-selftest check-spares-selftest
 
 # A selftest passes only when its check fails on the bad input with the expected verdict
 CHECKS_EXPECT_FAILURE = $(CHECKS_PYTHON) $(CHECKS_ROOT)/scripts/expect_failure.py
@@ -158,21 +158,37 @@ spare-picture:
 	$(SPARE_PICTURE_PYTHON) $(CHECKS_ROOT)/scripts/spare_picture.py --odb $(SPARE_PICTURE_ODB) \
 	  --work $(SPARE_PICTURE_WORK) --openroad 'openroad -exit -no_splash -threads 1'
 
-# Hand-off views: ports, size and corners agree (after make views)
+# Hand-off views: ports, size, corners and wire scale agree (after make views)
 VIEWS_DIR ?= $(CHECKS_ROOT)/build/flow/views
 VIEWS_DEF ?= $(CHECKS_FINAL)/6_final.def
-VIEWS_ARGS = --netlist $(VIEWS_DIR)/jalori_rtb.v --lef $(VIEWS_DIR)/jalori_rtb.lef --def $(VIEWS_DEF)
+VIEWS_ARGS = --netlist $(VIEWS_DIR)/jalori_rtb.v --lef $(VIEWS_DIR)/jalori_rtb.lef --def $(VIEWS_DEF) \
+  --rc-scale $(CHECKS_ROOT)/flow/rc_scale.json --slow-spef $(VIEWS_DIR)/jalori_rtb_slow.spef
 
 check-views:
 	$(CHECKS_PYTHON) $(CHECKS_ROOT)/scripts/check_views.py $(VIEWS_ARGS) \
-	  --slow-lib $(VIEWS_DIR)/jalori_rtb_slow.lib --fast-lib $(VIEWS_DIR)/jalori_rtb_fast.lib
+	  --slow-lib $(VIEWS_DIR)/jalori_rtb_slow.lib --fast-lib $(VIEWS_DIR)/jalori_rtb_fast.lib \
+	  --fast-spef $(VIEWS_DIR)/jalori_rtb_fast.spef
 
-# The slow view given as the fast one, as a session with both corners loaded writes it
+# The slow view given as the fast one, with the slow delays that a session
+# with both corners loaded writes, and the slow wire scale
 check-views-selftest:
 	@mkdir -p $(CHECKS_WORK)
-	$(CHECKS_EXPECT_FAILURE) $(CHECKS_WORK)/views_selftest.log '^FAIL views: 1 of 12 items fail' \
+	$(CHECKS_EXPECT_FAILURE) $(CHECKS_WORK)/views_selftest.log \
+	  '^FAIL views: 2 of 17 items fail \(clock-to-output by corner, fast Liberty wire scale\)$$' \
 	  $(CHECKS_PYTHON) $(CHECKS_ROOT)/scripts/check_views.py $(VIEWS_ARGS) \
-	  --slow-lib $(VIEWS_DIR)/jalori_rtb_slow.lib --fast-lib $(VIEWS_DIR)/jalori_rtb_slow.lib
+	  --slow-lib $(VIEWS_DIR)/jalori_rtb_slow.lib --fast-lib $(VIEWS_DIR)/jalori_rtb_slow.lib \
+	  --fast-spef $(VIEWS_DIR)/jalori_rtb_fast.spef
+
+# The fast SPEF 1% heavier, as views timed at another fast scale than sign-off's
+check-views-scale-selftest:
+	@mkdir -p $(CHECKS_WORK)/views_scale_selftest
+	$(CHECKS_PYTHON) $(CHECKS_ROOT)/flow/spef_scale.py $(VIEWS_DIR)/jalori_rtb_fast.spef \
+	  $(CHECKS_WORK)/views_scale_selftest/jalori_rtb_fast.spef 1.01
+	$(CHECKS_EXPECT_FAILURE) $(CHECKS_WORK)/views_scale_selftest.log \
+	  '^FAIL views: 2 of 17 items fail \(SPEF capacitance slow/fast, SPEF resistance slow/fast\)$$' \
+	  $(CHECKS_PYTHON) $(CHECKS_ROOT)/scripts/check_views.py $(VIEWS_ARGS) \
+	  --slow-lib $(VIEWS_DIR)/jalori_rtb_slow.lib --fast-lib $(VIEWS_DIR)/jalori_rtb_fast.lib \
+	  --fast-spef $(CHECKS_WORK)/views_scale_selftest/jalori_rtb_fast.spef
 
 # Pins of the hand-off LEF: edge, layer and order against flow/floorplan.toml
 PIN_LEF ?= $(VIEWS_DIR)/jalori_rtb.lef

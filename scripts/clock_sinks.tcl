@@ -127,16 +127,31 @@ foreach net [$block getNets] {
 if {$routed} {
   set rules $platform/IHP_rcx_patterns.rules
   if {![file exists $rules]} { fail "missing $rules" }
+  # Sign-off's wire scale of each corner
+  package require json
+  if {[catch {
+    set channel [open $::env(JALORI_ROOT)/flow/rc_scale.json]
+    set rc_scale [json::json2dict [read $channel]]
+    close $channel
+  } message]} {
+    fail "cannot read the wire scales: $message"
+  }
+  foreach corner $corners {
+    if {![dict exists $rc_scale $corner] || ![string is double -strict [dict get $rc_scale $corner]]} {
+      fail "flow/rc_scale.json has no wire scale for the $corner corner"
+    }
+  }
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $rules
   write_spef $work/nominal.spef
-  foreach {corner factor} {slow 1.12 fast 0.88} {
+  foreach corner $corners {
+    set factor [dict get $rc_scale $corner]
     if {[catch {exec python3 $::env(JALORI_ROOT)/flow/spef_scale.py $work/nominal.spef $work/$corner.spef $factor} message]} {
       fail "scaling the extracted wires failed: $message"
     }
     read_spef -corner $corner $work/$corner.spef
   }
-  set wires "extracted wires, slow x1.12, fast x0.88"
+  set wires "extracted wires, slow x[dict get $rc_scale slow], fast x[dict get $rc_scale fast]"
 } else {
   estimate_parasitics -placement
   set wires "wires estimated from placement"

@@ -94,10 +94,25 @@ if {$routed} {
   file mkdir $work
   set rules $platform/IHP_rcx_patterns.rules
   if {![file exists $rules]} { fail "missing $rules" }
+  # Sign-off's wire scale of each corner
+  package require json
+  if {[catch {
+    set channel [open $::env(JALORI_ROOT)/flow/rc_scale.json]
+    set rc_scale [json::json2dict [read $channel]]
+    close $channel
+  } message]} {
+    fail "cannot read the wire scales: $message"
+  }
+  foreach corner $corners {
+    if {![dict exists $rc_scale $corner] || ![string is double -strict [dict get $rc_scale $corner]]} {
+      fail "flow/rc_scale.json has no wire scale for the $corner corner"
+    }
+  }
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $rules
   write_spef $work/clock_tree_nominal.spef
-  foreach {corner factor} {slow 1.12 fast 0.88} {
+  foreach corner $corners {
+    set factor [dict get $rc_scale $corner]
     if {[catch {exec python3 $::env(JALORI_ROOT)/flow/spef_scale.py $work/clock_tree_nominal.spef \
         $work/clock_tree_$corner.spef $factor} message]} {
       fail "scaling the extracted wires failed: $message"
@@ -105,7 +120,8 @@ if {$routed} {
     read_spef -corner $corner $work/clock_tree_$corner.spef
   }
   sta::worst_slack_cmd max
-  puts "arrivals: late rising edge, without OCV derates, on extracted wires (slow x1.12, fast x0.88)"
+  puts "arrivals: late rising edge, without OCV derates, on extracted wires\
+    (slow x[dict get $rc_scale slow], fast x[dict get $rc_scale fast])"
 } else {
   estimate_parasitics -placement
   sta::worst_slack_cmd max
