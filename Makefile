@@ -26,7 +26,7 @@ ci-signoff:
 early: place
 	$(SIGNOFF) run $(CONFIG) --early build/flow/results/ihp-sg13g2/jalori_rtb/base/3_3_place_gp.odb -j $(JOBS) --out build/signoff/early
 
-ci: model-test operating-points-selftest ci-signoff place check-floorplan check-floorplan-selftest early
+ci: model-test operating-points-selftest ci-signoff reset-crossing-bench place check-floorplan check-floorplan-selftest early
 
 # Power of the built layout at three operating points, each the same window of
 # the workload run: points at the full rate with capture (sign-off's figure),
