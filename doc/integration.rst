@@ -240,10 +240,11 @@ wait after a release, are given in the interface document, section Resets.
 Latency and rate
 ----------------
 
-The latency is 27 ``core_clk`` cycles from the edge that accepts ``seq_valid``
-to the edge that presents ``up_valid``, the same for every point. There is no
-back-pressure. The shortest spacing of requests and the rule for a request that
-comes too early are given in the interface document, section Points.
+The latency is 27 ``core_clk`` cycles in the delivered block (30 with
+``DISTANCE_UNITS`` = 2) from the edge that accepts ``seq_valid`` to the edge
+that presents ``up_valid``, the same for every point. There is no
+back-pressure. The shortest spacing of requests and the rule for a request
+that comes too early are given in the interface document, section Points.
 
 The gate-level simulations of sign-off's ``gatesim`` check show this cycle for
 cycle on both netlists. In run r14 (``signoff run signoff/jalori_rtb.toml -j 8

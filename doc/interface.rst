@@ -157,9 +157,11 @@ Resets
 ------
 
 Each reset is asserted asynchronously and released through a two-stage
-synchronizer in each clock domain that it acts on. A reset released at least a
-setup time before a rising edge of a clock counts that edge as the first after
-release; a later release makes the next edge the first.
+synchronizer in each clock domain that it acts on. The register file takes the
+core reset through a synchronizer that asserts at ``cfg_clk`` edges as well. A
+reset that falls or rises at least a setup time before a rising edge of a clock
+counts that edge as the first after the change; a later change makes the next
+edge the first.
 
 .. list-table::
    :header-rows: 1
@@ -175,13 +177,16 @@ release; a later release makes the next edge the first.
        configuration registers and the SRAM contents keep their values.
      - Strobes and requests are ignored and not counted. AXI writes to
        ``CONTROL`` and reads of ``CAPTURE_STATUS`` and the three core counters
-       get SLVERR.
+       get SLVERR from the second ``cfg_clk`` edge after ``core_rst_n`` falls.
+       At the first edge they are still served, and such a read returns the
+       cleared values.
    * - ``cfg_rst_n``
      - Clears every configuration register, ``REFUSED_WRITES`` and the core
        counters ``DROPPED_REQUESTS``, ``IGNORED_STROBES`` and
        ``DISCARDED_BURSTS``. Abandons every point in flight and drives
        ``up_valid``, ``up_sample`` and ``up_tag`` to zero at once. The capture
-       carries on.
+       carries on. A ``CONTROL`` write whose handshake completed before the
+       reset is still carried out.
      - All AXI ready and valid outputs are low and a pending response is
        dropped. Requests are ignored and not counted.
 
@@ -201,7 +206,8 @@ the release:
    * - ADC bank (``core_clk``)
      - strobe-free cycles are counted from the cycle that ends at the third edge;
        see Capture
-     - not affected
+     - not affected; its events are counted from the cycle that ends at the
+       second edge
    * - AXI ``CONTROL`` write, status reads (``cfg_clk``)
      - a handshake at the third edge is served, one at the second gets SLVERR
      - as for any AXI access
@@ -219,8 +225,11 @@ Capture
 A strobe marks one sample on all 16 channels. Strobes come in bursts of 256,
 one per transmit event, nominally every fourth cycle. Each burst goes to one of
 four event slots, and the slot pointer advances by one (modulo 4) at the end of
-every burst, complete or not, so a lost strobe never shifts later events into
-the wrong slot.
+every burst, complete or not, so one lost strobe at the nominal spacing does not
+shift later events. A gap of nine cycles or more inside an event (two strobes
+lost in a row, or one at a spacing of five or more) splits it into two
+discarded bursts, and later events are then one slot on until a capture restart
+or core reset.
 
 The capture is in one of three states, readable in ``CAPTURE_STATUS``.
 
@@ -249,8 +258,10 @@ The capture is in one of three states, readable in ``CAPTURE_STATUS``.
 
 A capture restart (``CONTROL``) abandons a burst in progress without counting
 it, leaves that slot invalid, loads the pointer with ``RESTART_SLOT`` and enters
-``sync``. A core reset does the same with slot 0 and also clears every valid
-flag.
+``sync``. It acts after the strobes of earlier cycles. A strobe in the cycle
+that ends at its edge starts nothing and is not counted, a burst that would end
+in that cycle is abandoned, and ``sync`` counts from the next cycle. A core
+reset does the same with slot 0 and also clears every valid flag.
 
 Samples are stored as they arrive. Word *k* (0 to 127) of a channel's stream in
 a slot holds samples 2k, 2k+1 and 2k+2 in bits 9:0, 19:10 and 29:20. Bits 31:30
@@ -264,15 +275,16 @@ Points
 A request is ``seq_valid`` high in cycle *r*, with the point and tag on
 ``seq_x``, ``seq_y``, ``seq_z`` and ``seq_tag``. It is accepted when no reset is
 active (see Resets) and no request was accepted in cycles *r* - *I* + 1 to
-*r* - 1. Otherwise it is dropped, and ``DROPPED_REQUESTS`` counts it unless a
-reset is active.
+*r* - 1 since the last reset. Otherwise it is dropped, and ``DROPPED_REQUESTS``
+counts it unless a reset is active.
 
 Each accepted request gives one ``up_valid`` pulse, with ``up_tag`` equal to its
-tag and ``up_sample`` equal to the sum below. The latency is 27 ``core_clk``
-cycles from the edge that accepts ``seq_valid`` to the edge that presents
-``up_valid``, the same for every point. These are the edges that end cycle *r*
-and cycle *r* + *L*, so ``up_valid`` is high in cycle *r* + *L* and in no other
-cycle, and the uplink samples it at the edge that ends that cycle.
+tag and ``up_sample`` equal to the sum below. The latency is *L* ``core_clk``
+cycles (27 in the delivered block) from the edge that accepts ``seq_valid`` to
+the edge that presents ``up_valid``, the same for every point. These are the
+edges that end cycle *r* and cycle *r* + *L*, so ``up_valid`` is high in cycle
+*r* + *L* and in no other cycle, and the uplink samples it at the edge that ends
+that cycle.
 ``up_sample`` and ``up_tag`` hold their values until the next pulse. Requests
 every *I* cycles give one output every *I* cycles.
 
@@ -341,7 +353,9 @@ A write is refused with SLVERR, changes nothing and is counted in
 * it writes ``ZONE_START``, a ``SOURCE``, ``CENTRE`` or ``WEIGHT`` register
   while a point is in flight, that is, in the core cycle that ends at the
   handshake edge there is an accepted request from cycle *r* with
-  *r* + 1 <= cycle <= *r* + *L*;
+  *r* + 1 <= cycle <= *r* + *L* (a point abandoned by a reset is in flight
+  until the first ``core_clk`` edge after the reset asserts, so a write at that
+  edge is still refused);
 * it writes ``CONTROL`` while the core reset, as synchronized into the
   ``cfg_clk`` domain, is active.
 
@@ -374,7 +388,10 @@ Offsets are in bytes. Every register reads zero in bits it does not define.
      - read
      - [1:0] slot pointer, [7:4] valid flags (bit 4 + *e* for slot *e*),
        [16:8] samples accepted in the current burst, at most 256 (0 outside a
-       burst), [17] the current burst is over-long, [25:24] state (0 ``sync``, 1 ``idle``, 2 ``burst``)
+       burst), [17] the current burst is over-long, [25:24] state (0 ``sync``,
+       1 ``idle``, 2 ``burst``). Every field shows a strobe in cycle *t*, or a
+       burst or sync that ends in cycle *t*, from cycle *t* + 2 on, a restart
+       from the cycle after its edge, and a core reset at once.
    * - 0x00C
      - ``DROPPED_REQUESTS``
      - read
@@ -447,4 +464,4 @@ Requests meeting on one resource
    * - AXI write and read outstanding together
      - served independently, in any order
    * - a control write or status read during a core reset
-     - SLVERR
+     - SLVERR from the second ``cfg_clk`` edge after the fall (see Resets)

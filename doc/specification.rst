@@ -108,8 +108,11 @@ does not handle. ``rtb_sample_bank`` asserts this in simulation.
 
 The slot pointer advances at the end of every burst, complete or not. The
 transmitter cycles through its four virtual sources without knowing what the
-capture kept, so a slot pointer that stood still after a lost strobe would file
-every later event under the wrong source.
+capture kept, so a slot pointer that stood still after a short burst would file
+every later event under the wrong source. One lost strobe at the nominal spacing
+does not end a burst. A gap of nine cycles or more splits an event into two
+discarded bursts, and later events are then one slot on until a capture restart
+or core reset.
 
 **Points.** An accepted request is held in the point registers and enters a
 shift line of valid bits, ``in_flight[1..L]``. Every pipeline step takes its
@@ -353,8 +356,12 @@ Each reset is asserted asynchronously and released through a two-stage
 ``rtb_reset_sync`` in its own domain, bypassed to the pin when ``test_mode`` is
 high. Each domain also sees the other's reset through a synchronizer of its own,
 so the point pipeline stops on a cfg reset, whose registers it depends on, and
-the register file refuses core-side accesses during a core reset. The point
-pipeline, the output registers and the counters are reset by either reset.
+the register file refuses core-side accesses during a core reset. The core
+reset's crossing into ``cfg_clk`` resets only its first stage, so it asserts at
+a ``cfg_clk`` edge too and the register file's decisions change only at edges.
+For the same reason ``points_busy`` and the ``CONTROL`` pulses are cleared at a
+clock edge, never by a reset's assertion. The point pipeline, the output
+registers and the counters are reset by either reset.
 Registers that drive SRAM address, data or enable pins have no asynchronous
 reset: an asynchronous clear just after a clock edge would move the SRAM pins
 inside their hold window and could corrupt a stored word, so they are cleared
