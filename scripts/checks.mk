@@ -123,10 +123,13 @@ check-sram-resets-selftest:
 	  $(CHECKS_ROOT)/tests/cases/sram_resets_async_clear.v --top sram_resets_async_clear
 
 # Each reset dropped alone inside a core cycle, around a capture restart and a
-# configuration write, on the RTL that RESET_CROSSING_DESIGN lists
+# configuration write, and with requests every cycle around a stream of writes,
+# on the RTL that RESET_CROSSING_DESIGN lists
 RESET_CROSSING_DESIGN ?= $(CHECKS_ROOT)/design.json
 RESET_CROSSING_WORK ?= $(CHECKS_WORK)/reset_crossing
 RESET_CROSSING_JOBS ?= 2
+# -DRESET_CROSSING_PORTS_ONLY builds the bench as sign-off runs it, without its internal monitors
+RESET_CROSSING_DEFINES ?=
 RESET_CROSSING_KIT ?= $(PDK_ROOT)/ihp-sg13g2/libs.ref
 RESET_CROSSING_MODELS := $(RESET_CROSSING_KIT)/sg13g2_sram/verilog/RM_IHPSG13_2P_1024x32_c2_bm_bist.v \
   $(RESET_CROSSING_KIT)/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v \
@@ -144,7 +147,7 @@ reset-crossing-bench:
 	        *[os.path.join(root, name) for name in design["files"]], sep="\n")' \
 	  $(RESET_CROSSING_DESIGN) > $(RESET_CROSSING_WORK)/rtl.f
 	verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-SPECIFYIGN -DFUNCTIONAL \
-	  -j $(RESET_CROSSING_JOBS) --Mdir $(RESET_CROSSING_WORK)/obj --top-module reset_crossing_tb -o reset_crossing_tb \
+	  $(RESET_CROSSING_DEFINES) -j $(RESET_CROSSING_JOBS) --Mdir $(RESET_CROSSING_WORK)/obj --top-module reset_crossing_tb -o reset_crossing_tb \
 	  $(RESET_CROSSING_MODELS) -f $(RESET_CROSSING_WORK)/rtl.f $(CHECKS_ROOT)/tests/reset_crossing_tb.sv \
 	  > $(RESET_CROSSING_WORK)/build.log 2>&1 || { tail -20 $(RESET_CROSSING_WORK)/build.log; exit 1; }
 	status=0; timeout 300 $(RESET_CROSSING_WORK)/obj/reset_crossing_tb +verilator+quiet > $(RESET_CROSSING_LOG) 2>&1 \

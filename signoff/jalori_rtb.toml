@@ -156,3 +156,9 @@ built = "build/flow/views/jalori_rtb_fast.lib"
 top = "capture_writes_tb"
 files = ["tests/capture_writes_tb.sv"]
 plusargs = ["+seed=1"]
+
+# Each reset alone around capture restarts and configuration writes, judged at the ports and SRAM probes because the mutant runs flatten the design
+[[extra_bench]]
+top = "reset_crossing_tb"
+files = ["tests/reset_crossing_tb.sv"]
+defines = ["RESET_CROSSING_PORTS_ONLY"]

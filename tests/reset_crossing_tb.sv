@@ -37,7 +37,8 @@ bind RM_IHPSG13_2P_1024x32_c2_bm_bist reset_crossing_port_probe u_reset_crossing
   .A_DIN  (A_DIN)
 );
 
-// Each reset dropped alone inside a core cycle, around a capture restart and a configuration write
+// Each reset dropped alone inside a core cycle, around a capture restart and a
+// configuration write, and with requests every cycle around a stream of writes
 module reset_crossing_tb;
 
   localparam real PERIOD = 10.0;
@@ -50,10 +51,16 @@ module reset_crossing_tb;
   localparam int SETTLE_CYCLES = 12;
   localparam real WATCHDOG_NS = 1.0e6;
   localparam int PRINTED_ERRORS = 200;
+  localparam int POINT_INTERVAL = 8;
+  localparam int LATENCY = 27;
 
   localparam logic [11:0] CONTROL = 12'h004;
   localparam logic [11:0] CAPTURE_STATUS = 12'h008;
+  localparam logic [11:0] REFUSED_WRITES = 12'h018;
   localparam logic [11:0] ZONE_START = 12'h01C;
+  localparam logic [11:0] SOURCE = 12'h040;
+  localparam logic [11:0] CENTRE = 12'h100;
+  localparam logic [11:0] WEIGHT = 12'h200;
   localparam logic [1:0] OKAY = 2'd0;
   localparam logic [1:0] SLVERR = 2'd2;
   localparam logic [1:0] IDLE = 2'd1;
@@ -133,12 +140,15 @@ module reset_crossing_tb;
       $display("ERROR further errors are counted but not printed");
   endfunction
 
+  // make reset-crossing-bench reads the first line of each verdict, sign-off the second
   task automatic finish_bench();
     if (errors == 0) begin
       $display("PASS reset_crossing_tb");
+      $display("BENCH PASS");
       $finish;
     end else begin
       $display("FAIL reset_crossing_tb: %0d errors", errors);
+      $display("BENCH FAIL %0d errors", errors);
       $fatal(1);
     end
   endtask
@@ -149,6 +159,10 @@ module reset_crossing_tb;
     finish_bench();
   end
 
+  // Internal monitors. Sign-off flattens the design in its mutant runs, so its
+  // build defines RESET_CROSSING_PORTS_ONLY and the bench judges the ports and
+  // the SRAM probes alone.
+`ifndef RESET_CROSSING_PORTS_ONLY
   // changes between clock edges
   // A restart input that moves while the capture itself is held in reset acts
   // on nothing, so it is not counted. A core reset that clears restart_seen
@@ -192,6 +206,18 @@ module reset_crossing_tb;
                       u_dut.u_capture.write_slot[1], u_dut.u_capture.pointer));
       copies_reported = 1'b1;
     end
+  end
+`endif
+
+  // outputs while a reset is low
+  always @(negedge core_clk) begin
+    if (watching && cfg_rst_n === 1'b0 &&
+        {s_axi_awready, s_axi_wready, s_axi_bvalid, s_axi_arready, s_axi_rvalid} !== 5'b0)
+      error($sformatf("AXI awready %b wready %b bvalid %b arready %b rvalid %b during the cfg reset",
+                      s_axi_awready, s_axi_wready, s_axi_bvalid, s_axi_arready, s_axi_rvalid));
+    if (watching && (cfg_rst_n === 1'b0 || core_rst_n === 1'b0) &&
+        (up_valid !== 1'b0 || up_tag !== 8'd0 || up_sample !== 20'd0))
+      error($sformatf("uplink valid %b tag %h sample %h during a reset", up_valid, up_tag, up_sample));
   end
 
   // SRAM port A
@@ -382,7 +408,9 @@ module reset_crossing_tb;
     sign = cycle < 0 ? "" : "+";
     episode = $sformatf("%s reset %0.0f ns into cycle H%s%0d of a %s write", reset_name, offset, sign, cycle,
                         register_name);
+`ifndef RESET_CROSSING_PORTS_ONLY
     copies_reported = 1'b0;
+`endif
 
     // known start
     write_okay(CONTROL, 32'h10 | OLD_SLOT);
@@ -429,10 +457,239 @@ module reset_crossing_tb;
     if (value[25:24] != IDLE) error($sformatf("CAPTURE_STATUS %h, capture not idle", value));
     if (int'(value[1:0]) != pointer_wanted)
       error($sformatf("pointer %0d, expected %0d", value[1:0], pointer_wanted));
+`ifndef RESET_CROSSING_PORTS_ONLY
     if (u_dut.u_capture.write_slot[0] !== value[1:0] || u_dut.u_capture.write_slot[1] !== value[1:0])
       error($sformatf("write_slot copies %0d and %0d, CAPTURE_STATUS pointer %0d", u_dut.u_capture.write_slot[0],
                       u_dut.u_capture.write_slot[1], value[1:0]));
+`endif
     burst(int'(value[1:0]));
+  endtask
+
+  // points in flight
+  // The busy episodes follow the request rules of the interface document:
+  // seq_valid is sampled at every core edge, either reset holds requests off
+  // from its fall to the third core edge after its release, and a point that a
+  // reset abandons stays in flight up to the first core edge after the fall.
+  localparam int CFG = 0;
+  localparam int CORE = 1;
+  localparam int NO_REQUEST = -1000;
+
+  bit modelling = 1'b0;
+  int last_accept = NO_REQUEST;
+  int busy_first [$];
+  int busy_last [$];
+  realtime fall_time [2] = '{-1.0, -1.0};
+  realtime rise_time [2] = '{-1.0, -1.0};
+
+  function automatic int edge_after(realtime moment);
+    return $rtoi(moment / PERIOD) + 1;
+  endfunction
+
+  function automatic int cfg_edge_after(realtime moment);
+    int core_edge = edge_after(moment);
+    return core_edge + core_edge % 2;
+  endfunction
+
+  function automatic bit point_reset_active(int core_edge);
+    for (int which = CFG; which <= CORE; which++)
+      if (fall_time[which] >= 0.0 && fall_time[which] < core_edge * PERIOD &&
+          (rise_time[which] < fall_time[which] || core_edge < edge_after(rise_time[which]) + 2))
+        return 1'b1;
+    return 1'b0;
+  endfunction
+
+  function automatic bit point_in_flight(int core_edge);
+    foreach (busy_first[i])
+      if (busy_first[i] <= core_edge && core_edge <= busy_last[i]) return 1'b1;
+    return 1'b0;
+  endfunction
+
+  always @(posedge core_clk) begin
+    int core_edge;
+    if (modelling) begin
+      core_edge = $rtoi($realtime / PERIOD + 0.5);
+      if (seq_valid === 1'b1 && !point_reset_active(core_edge) && core_edge - last_accept >= POINT_INTERVAL) begin
+        last_accept = core_edge;
+        busy_first.push_back(core_edge + 1);
+        busy_last.push_back(core_edge + LATENCY);
+      end
+    end
+  end
+
+  // configuration registers as written
+  logic [31:0] register_model [logic [11:0]];
+  int refused_model = 0;
+
+  function automatic logic [31:0] field_mask(logic [11:0] address);
+    if (address == ZONE_START) return 32'h0003_FFFF;
+    if (address >= WEIGHT) return 32'h0000_003F;
+    return 32'h0000_FFFF;
+  endfunction
+
+  function automatic logic [31:0] register_wanted(logic [11:0] address);
+    return register_model.exists(address) ? register_model[address] : 32'd0;
+  endfunction
+
+  task automatic hold_reset(int which, realtime fall, realtime rise);
+    int fall_edge;
+    #(fall - $realtime);
+    if (which == CORE) core_rst_n = 1'b0;
+    else cfg_rst_n = 1'b0;
+    fall_time[which] = $realtime;
+    fall_edge = edge_after(fall_time[which]);
+    last_accept = NO_REQUEST;
+    foreach (busy_first[i])
+      if ((busy_first[i] - 1) * PERIOD < fall_time[which] && busy_last[i] > fall_edge) busy_last[i] = fall_edge;
+    if (which == CFG) begin
+      register_model.delete();
+      refused_model = 0;
+    end
+    #(rise - $realtime);
+    if (which == CORE) core_rst_n = 1'b1;
+    else cfg_rst_n = 1'b1;
+    rise_time[which] = $realtime;
+  endtask
+
+  // write stream
+  localparam int WRITES = 9;
+  localparam int RESPONSE_CYCLES = 40;
+
+  logic [11:0] plan_address [WRITES];
+  logic [31:0] plan_value [WRITES];
+
+  // Handshakes against the core reset: at the first edge after the fall, later
+  // in the reset, at the edge that accepts the first request after the
+  // release, and one edge after that
+  int handshake_kinds [4] = '{default: 0};
+
+  // The valids stay high from the first write to the last, each write
+  // following the response of the one before, and through a cfg reset.
+  task automatic write_stream(int first_handshake);
+    int handshake, expected, waited, fall_edge, accept_edge;
+    realtime seen;
+    logic [1:0] wanted;
+
+    expected = first_handshake;
+    seen = $realtime;
+    s_axi_wstrb = 4'hF;
+    s_axi_awvalid = 1'b1;
+    s_axi_wvalid = 1'b1;
+    for (int k = 0; k < WRITES; k++) begin
+      s_axi_awaddr = plan_address[k];
+      s_axi_wdata = plan_value[k];
+      for (waited = 0; s_axi_bvalid === 1'b1 && waited < RESPONSE_CYCLES; waited++) tick();
+      for (waited = 0; s_axi_bvalid !== 1'b1 && waited < RESPONSE_CYCLES; waited++) tick();
+      if (s_axi_bvalid !== 1'b1) begin
+        error($sformatf("write %0d of %h got no response", k, plan_address[k]));
+        break;
+      end
+      handshake = edges;
+
+      // A response pending or a write in progress when the cfg reset falls is
+      // lost, and valids held through it are first sampled at the third cfg
+      // edge after the release.
+      if (fall_time[CFG] > seen) expected = cfg_edge_after(rise_time[CFG]) + 6;
+      if (handshake != expected)
+        error($sformatf("write %0d of %h handshake at edge %0d, expected %0d", k, plan_address[k], handshake,
+                        expected));
+
+      wanted = point_in_flight(handshake) ? SLVERR : OKAY;
+      if (s_axi_bresp !== wanted)
+        error($sformatf("write %0d of %h at edge %0d answered %s, expected %s", k, plan_address[k], handshake,
+                        response_name(s_axi_bresp), response_name(wanted)));
+      if (wanted == OKAY) register_model[plan_address[k]] = plan_value[k] & field_mask(plan_address[k]);
+      else refused_model++;
+
+      if (fall_time[CORE] >= 0.0) begin
+        fall_edge = edge_after(fall_time[CORE]);
+        accept_edge = rise_time[CORE] > fall_time[CORE] ? edge_after(rise_time[CORE]) + 2 : edges + 100;
+        if (handshake == fall_edge) handshake_kinds[0]++;
+        else if (handshake > fall_edge && handshake < accept_edge) handshake_kinds[1]++;
+        else if (handshake == accept_edge) handshake_kinds[2]++;
+        else if (handshake == accept_edge + 1) handshake_kinds[3]++;
+      end
+      seen = $realtime;
+      expected = handshake + 6;
+    end
+    s_axi_awvalid = 1'b0;
+    s_axi_wvalid = 1'b0;
+  endtask
+
+  // Requests every cycle while one reset falls in the cycle that ends at edge
+  // H + 6 + shift and rises in the cycle that ends hold edges later, where H is
+  // the first handshake of a stream of configuration writes six edges apart
+  task automatic run_busy_episode(int which, int shift, real fall_offset, int hold, real rise_offset, int number);
+    int first_handshake, fall_edge, rise_edge, other;
+    logic [31:0] value, previous;
+    string reset_name;
+
+    reset_name = which == CORE ? "core" : "cfg";
+    episode = $sformatf("%s reset %0.0f ns into the cycle to H+%0d, released %0.0f ns into the cycle to H+%0d, %s",
+                        reset_name, fall_offset, 6 + shift, rise_offset, 6 + shift + hold, "requests every cycle");
+
+    // One ZONE_START write at a position that moves with the episode, then
+    // SOURCE, CENTRE and WEIGHT registers that no other write of it uses
+    other = 0;
+    for (int k = 0; k < WRITES; k++) begin
+      if (k == number % WRITES) begin
+        plan_address[k] = ZONE_START;
+      end else begin
+        case (other % 3)
+          0: plan_address[k] = SOURCE + 12'(16 * ((3 * number + other) % 12 / 3) + 4 * ((3 * number + other) % 3));
+          1: plan_address[k] = CENTRE + 12'(16 * ((3 * number + other) % 48 / 3) + 4 * ((3 * number + other) % 3));
+          default: plan_address[k] = WEIGHT + 12'(4 * ((3 * number + other) % 64));
+        endcase
+        other++;
+      end
+    end
+
+    // known start, nothing in flight
+    // Each value of the stream differs from the one before it and from zero in
+    // the register's own bits, so a read-back tells served from refused.
+    tick(SETTLE_CYCLES);
+    foreach (plan_address[k]) begin
+      previous = random32();
+      write_okay(plan_address[k], previous);
+      register_model[plan_address[k]] = previous & field_mask(plan_address[k]);
+      do plan_value[k] = random32();
+      while ((plan_value[k] & field_mask(plan_address[k])) == 32'd0 ||
+             ((plan_value[k] ^ previous) & field_mask(plan_address[k])) == 32'd0);
+    end
+    axi_read(REFUSED_WRITES, value);
+    refused_model = value;
+
+    // requests every cycle
+    busy_first.delete();
+    busy_last.delete();
+    last_accept = NO_REQUEST;
+    fall_time = '{-1.0, -1.0};
+    rise_time = '{-1.0, -1.0};
+    modelling = 1'b1;
+    seq_valid = 1'b1;
+    tick(SETTLE_CYCLES);
+
+    // episode
+    cfg_align();
+    first_handshake = edges + 4;
+    fall_edge = first_handshake + 6 + shift;
+    rise_edge = fall_edge + hold;
+    fork
+      hold_reset(which, (fall_edge - 1) * PERIOD + fall_offset, (rise_edge - 1) * PERIOD + rise_offset);
+      write_stream(first_handshake);
+    join
+    seq_valid = 1'b0;
+    tick(LATENCY + 4);
+    modelling = 1'b0;
+
+    // read-back
+    foreach (plan_address[k]) begin
+      axi_read(plan_address[k], value);
+      if (value !== register_wanted(plan_address[k]))
+        error($sformatf("register %h reads %h, expected %h", plan_address[k], value, register_wanted(plan_address[k])));
+    end
+    axi_read(REFUSED_WRITES, value);
+    if (value !== 32'(refused_model))
+      error($sformatf("REFUSED_WRITES reads %0d, expected %0d", value, refused_model));
   endtask
 
   initial begin
@@ -459,10 +716,28 @@ module reset_crossing_tb;
       end
     end
 
+    // Requests every cycle through cfg_rst_n, then core_rst_n. The release
+    // moves with both loops so that it meets the writes in every phase.
+    for (int which = CFG; which <= CORE; which++) begin
+      for (int shift = 0; shift < 6; shift++) begin
+        foreach (offsets[i]) begin
+          run_busy_episode(which, shift, offsets[i], 6 + (shift + i) % 6, offsets[(i + 2) % 4], episodes);
+          episodes++;
+        end
+      end
+    end
+
     episode = "end";
+    if (handshake_kinds[0] == 0 || handshake_kinds[1] == 0 || handshake_kinds[2] == 0 || handshake_kinds[3] == 0)
+      error($sformatf("core reset write handshakes by kind %0d, %0d, %0d and %0d, expected some of each",
+                      handshake_kinds[0], handshake_kinds[1], handshake_kinds[2], handshake_kinds[3]));
+    $display("INFO core reset write handshakes: %0d at the first edge, %0d later in the reset, %0d at the accepting edge, %0d after it",
+             handshake_kinds[0], handshake_kinds[1], handshake_kinds[2], handshake_kinds[3]);
     if (attached != '1) error($sformatf("probes found on banks %b only", attached));
     $display("INFO %0d episodes, %0d core cycles", episodes, edges);
+`ifndef RESET_CROSSING_PORTS_ONLY
     foreach (edge_changes[signal]) $display("INFO %s changed at %0d clock edges", signal, edge_changes[signal]);
+`endif
     finish_bench();
   end
 
