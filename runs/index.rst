@@ -214,13 +214,23 @@ and its ``record`` check compares later runs with it.
      - 2
      -
      - r15_eco_readiness.rst
-   * - r15 spare groups, balanced gated branches (release 1.2 layout, in progress)
+   * - r15 spare groups, balanced gated branches (release 1.2 candidate)
      - 1804db7
-     - detailed routing, 38 violations after six passes when this row was written
-     -
-     -
-     -
+     - GDS; power, slack, clocks and electrical pass at sign-off; estimate over its bar
+     - +0.952 (sign-off)
      - 0
-     - 38
-     -
+     - +0.018 (sign-off)
+     - 0
+     - 0
+     - 0.841
      - r15_eco_readiness.rst
+   * - r16 reset crossings mended, views at sign-off's wire scale (release 1.2 layout)
+     - 0d073e4
+     - GDS, views, whole sign-off run (recorded), SIGNOFF PASS; estimate over its bar
+     - +1.551 (sign-off)
+     - 0
+     - +0.025 (sign-off)
+     - 0
+     - 0
+     - 0.849
+     - r16_reset_crossings.rst

@@ -4,18 +4,18 @@ jalori_rtb,bench_cycles_per_point,8
 jalori_rtb,bench_latency_cycles,27
 jalori_rtb,bench_sustained_end_ns,74055
 jalori_rtb,bench_sustained_start_ns,41775
-jalori_rtb,cell_area_um2,762964
+jalori_rtb,cell_area_um2,848671
 jalori_rtb,core_area_um2,5.4227e+06
 jalori_rtb,die_area_um2,5.71627e+06
 jalori_rtb,die_aspect_ratio,1.60025
-jalori_rtb,excepted_endpoints,3870
-jalori_rtb,exceptions,8
-jalori_rtb,hold_slack_ns,0.042217
+jalori_rtb,excepted_endpoints,5008
+jalori_rtb,exceptions,10
+jalori_rtb,hold_slack_ns,0.025452
 jalori_rtb,latency_spread_cycles,0
 jalori_rtb,max_delays_ns,25
 jalori_rtb,period_ns,10
-jalori_rtb,power_mw,61.0664
-jalori_rtb,setup_slack_ns,1.57212
-jalori_rtb,synth_cells,42434
-jalori_rtb,timed_endpoints,27183
-jalori_rtb,wire_length_um,3.34807e+06
+jalori_rtb,power_mw,62.5605
+jalori_rtb,setup_slack_ns,1.55095
+jalori_rtb,synth_cells,43139
+jalori_rtb,timed_endpoints,28083
+jalori_rtb,wire_length_um,3.50044e+06

@@ -8,47 +8,77 @@ requests it sums 64 delayed, interpolated and apodized samples into one 20-bit
 output, one point every 8 cycles with a fixed latency of 27 cycles. The chip
 uses it four times.
 
-![routed layout, run r14](runs/jalori_rtb_route.png)
+![routed layout, run r16](runs/jalori_rtb_route.png)
 
 **RTL freeze: commit e943162.** The RTL files of that commit are frozen. From
 here on an RTL change needs a reason from a report, a review or a failing
 test, written in its commit and in its run record (`runs/r08_rtl_freeze.rst`).
-Two changes have been made since: commit eebaefa puts clock gates on the
+Three changes have been made since: commit eebaefa puts clock gates on the
 registers that load in few cycles, for the power recovery of release 1.1
-(`runs/r13_power_recovery.rst`), and commit 8073412 takes the low four bits
-of `ID` from metal revision cells (`rtb_revision`), for design review case E3
-(`runs/r15_eco_readiness.rst`).
+(`runs/r13_power_recovery.rst`), commit 8073412 takes the low four bits of
+`ID` from metal revision cells (`rtb_revision`), for design review case E3
+(`runs/r15_eco_readiness.rst`), and commits 134fa40 and 0d073e4 make the
+reset crossings into the capture's restart and the register file's decisions
+change only at clock edges, for a failing case
+(`runs/r16_reset_crossings.rst`).
 
-## Release 1.2 (in progress)
+## Release 1.2
 
-Release 1.2 is a new base layout for metal-only ECOs, with the function,
-outline, pins, clocks, latency and throughput of release 1.1. Release 1.1
-(below) stays the signed-off release until release 1.2's run has passed.
+Release 1.2 mends two faults of release
+1.1, a reset crossing in the RTL and the wire scale of the hand-off views,
+and lays the block out anew. The new layout also carries the spare groups
+and metal revision cells for metal-only ECOs. The function, outline, pins,
+clocks, latency and throughput are release 1.1's.
 
+* RTL (134fa40, 0d073e4): either reset asserted alone now changes the
+  capture's restart inputs and the register file's write and read decisions
+  only at clock edges. The `CONTROL` pulses and `control_slot` clear at a
+  `cfg_clk` edge, so a `CONTROL` write whose handshake completed before a
+  cfg reset is carried out. `restart_seen` takes the core reset alone,
+  `points_busy` clears at a `core_clk` edge, and the core reset's
+  synchronizer into `cfg_clk` resets its first stage only, so it asserts at
+  a `cfg_clk` edge (`runs/r16_reset_crossings.rst`).
+* Flow (061028d): the wire scale of each corner stands once, in
+  `flow/rc_scale.json` (1.12 at slow, 0.88 at fast, as sign-off scales), and
+  the post-route ECO, the views and the clock scripts read it. The views had
+  been written at 1.11 and 0.89. `make check-views` now fails on views at
+  another scale.
+* Tests (6901784, 969134d): `make reset-crossing-bench` (in `make ci`) drops
+  each reset alone inside a core cycle around restarts and configuration
+  writes; it fails on the RTL before the mend with 197 errors. Its ports-only
+  form is an extra bench of sign-off.
+* Documents (2315036): the interface document's terms of the resets, the
+  lost-strobe rule, the latency, a restart's own cycle and `CAPTURE_STATUS`
+  timing.
 * RTL (8073412): `rtb_revision`, a tie-high and a tie-low cell side by side
   for each of the low four bits of `ID`, the bit's net on one of them; `ID`
   still reads 0x4A520001.
-* Flow (0982e31): 140 spare groups of 35 cells over the standard-cell rows
-  (`flow/spares.tcl`, `flow/spare_sites.py`, `flow/spare_legalize.tcl`):
-  21 logic gates, 2 antenna diodes, 4 scan flops behind the group's own
-  clock gate (enable tied low, test enable on `scan_en`) and 7 tie cells
-  each. The spare flops are on the eight chains. The revision cells are kept
-  out of dead-logic removal and the tie repair (`flow/keep_ties.tcl`).
-* Clock tree (d9a7245, 1804db7): the gated branches of `core_clk` balanced
-  after the leaves are sized (`flow/clock_gates.tcl`), and the spare gates
-  driving their flops without tree buffers (`flow/clock_spares.tcl`).
-* Constraints (a02063e): the spare gates stated closed in `func` and open in
-  `shift` for the timer, in a second SDC file of each mode.
-* Checks: `make check-spares` (in the own checks) measures the spare capacity
-  and the revision cells on the final database; `make spare-picture` draws
-  the groups.
+* Flow (0982e31, d9a7245, 1804db7, a02063e): 140 spare groups of 35 cells
+  over the standard-cell rows (`flow/spares.tcl`, `flow/spare_sites.py`,
+  `flow/spare_legalize.tcl`): 21 logic gates, 2 antenna diodes, 4 scan flops
+  behind the group's own clock gate (enable tied low, test enable on
+  `scan_en`) and 7 tie cells each, the flops on the eight chains. The gated
+  branches of `core_clk` are balanced after the leaves are sized
+  (`flow/clock_gates.tcl`), the spare gates drive their flops without tree
+  buffers (`flow/clock_spares.tcl`), and a second SDC file of each mode
+  states the spare gates closed in `func` and open in `shift`.
+  `make check-spares` (in the own checks) measures the spare capacity and
+  the revision cells on the final database.
 
-On the release 1.2 placement every point of the rows has at least 105 spare
-logic gates and 20 spare flops within 300 um (`make check-spares` on
-`3_place.odb`, worst point at (2258.05, 32.13) um on the south edge), and
-the tree stage spreads the `core_clk` registers over 0.536 ns at slow, spare
-flops included (wires from placement). What has run on the routed layout and
-what is still open is listed under Open below.
+Run r16 built the layout from an empty build folder in a clean clone of
+0d073e4's flow. The whole sign-off on it (`signoff run
+signoff/jalori_rtb.toml -j 8 --record`, recorded in `runs/signoff.csv`)
+gave
+
+    SIGNOFF PASS jalori_rtb: 30 passed; not applicable: frozen, levels, faults, record
+
+with power 62.56 mW, setup +1.551 ns and hold +0.025 ns. Every own check
+passes except the power estimate: with the Liberty's conditions it is
+73.92 mW, over release 1.1's bar of 73.1 mW, because the spare groups' clock
+gates and the tree branches that reach them raise the clock network from
+8.9 to 10.4 mW by sign-off. The miss stands in `signoff/pending`.
+The release run (`make signoff SIGNOFF_FLAGS=--release` on a clean checkout
+of this commit) has not ended yet.
 
 ## Release 1.1
 
@@ -140,7 +170,7 @@ Not checked in the release runs, with the reason:
   On release 1.1's GDS the same run was started at 08:50 on two threads; its
   extra deck had run about 40 minutes on one thread without ending when
   release 1.1 was recorded (`runs/r13_power_recovery.rst`). The extra rules on
-  release 1.1's layout stay open;
+  release 1.1's layout stay open, and they were not run on release 1.2's;
 * DRC density (the run notes it was not checked), and the inside of the kit's
   SRAM macros, which DRC and LVS take as black boxes;
 * a Liberty view at the typical corner (timing there is signed off, but not
@@ -149,87 +179,77 @@ Not checked in the release runs, with the reason:
 
 ## Targets
 
-Figures from the release layout, run r14: `signoff run signoff/jalori_rtb.toml
--j 8 --record` (recorded in `runs/signoff.csv`), `make own-checks`,
-`make check-power-estimate` and `make operating-points` on it.
+Figures from the release layout, run r16: `signoff run signoff/jalori_rtb.toml
+-j 8 --record` (recorded in `runs/signoff.csv`), `make own-checks` and
+`make clock-picture` on it. Rows marked r14 were not measured again on
+release 1.2.
 
 | target (specification) | measured | run |
 |---|---|---|
-| one point every 8 cycles (12.5 M points/s) | 8 cycles (`bench_cycles_per_point`), with capture running | r14 |
-| fixed latency, at most 30 cycles | 27 cycles for every point, every run; also on both netlists (gatesim 18 of 18) | r14 |
-| about 33,000 cells at synthesis | 34,510 cells without buffers and ties, 42,434 with them (r12: 43,514), DISTANCE_UNITS 3 | r14 |
-| setup at the slow corner, 0.3 ns uncertainty, 5% OCV | +1.572 ns (an SRAM read-data path; r12: +0.735) | r14 |
-| hold at every corner, 0.05 ns uncertainty | +0.042 ns (fast corner, an SRAM `A_ADDR` pin; r12: +0.056) | r14 |
-| shift mode at 20 MHz | setup +15.25 ns, hold +0.042 ns | r14 |
-| port budgets (ADC 4.0, sequencer 4.5, uplink 5.0, AXI 8.0 ns) | in the SDC; sdc, constrained, exceptions and port skew pass (0.342 ns at slow, limit 0.5) | r14 |
-| outline 1.6:1, long side south, 53% utilization; locked die area 5.70 to 5.72 mm2, aspect 1.584 to 1.616 | die 3,024.48 x 1,890.00 um, 5,716,267 um2, 1.6003:1; 53.0% (0.7630 mm2 of cells without fill, 2.1133 mm2 of SRAM, 5.4227 mm2 of core) | r14 |
-| signals on Metal1 to Metal5 | Metal2 to Metal5, routing check passes | r14 |
-| grid on Metal5, TopMetal1, TopMetal2; static IR within 2% | grid passes; 0.078% (0.94 mV) static drop on VDD, 0.081% on VSS at sign-off's power, fed at the TopMetal2 pins | r14 |
-| power of release 1.1, at most 63.8 mW by sign-off (10% below release 1.0.1's 70.94), workload `+test=workload` (points at the full rate while bursts are captured), typical corner | 61.07 mW (24.8 mW SRAMs, 18.9 mW registers, 8.9 mW clock network, 8.5 mW combinational); goal `power_mw` passes | r14 |
-| the estimate with the Liberty's conditions at most 73.1 mW (10% below 81.27) | 72.42 mW (`make check-power-estimate`) | r14 |
-| points without capture and idle not above release 1.0.1 (83.56 and 15.84 mW by sign-off, 77.16 and 11.95 mW estimated) | points 71.79 mW by sign-off and 67.49 mW estimated, idle 5.59 and 4.34 mW (`make operating-points`, estimates by `make power-breakdown` on each) | r14 |
-| no data-path register drives more than 16 sinks | 16 at most (own check); no net over the Liberty's fanout of 8 (sign-off) | r14 |
-| SRAM clock about 0.5 ns ahead of its registers | 0.352 to 0.667 ns at slow on the extracted wires (own check, window 0.3 to 0.7) | r14 |
-| core_clk and cfg_clk trees within 100 ps | -0.014 ns at slow, -0.018 ns at fast (own check); insertion 3.018 ns at slow and 1.201 ns at fast (core_clk mean) | r14 |
-| clock slew at typical, 150 ps | 112.4 ps worst | r14 |
-| slew and load limits at every corner | met; worst 0.501 ns on an SRAM `A_DIN` (limit 0.595) and 292.3 fF (limit 300) at slow | r14 |
-| read-data register beside its SRAM pin | placed opposite its `B_DOUT` pin (`flow/read_registers.tcl`); the ECO's read-data rule found none over 200 um | r14 |
-| equivalence, structure, crossings | pass | r14 |
-| coverage 90%, mutants 85% of 30 and 70% of 20 | 100% of lines, 99.4% of branches; 30 of 30 and 20 of 20 mutants with the extra bench, 29 of 30 (96.7%) and 20 of 20 with the testbench alone, which is what a release counts | r14, CI |
-| DRC and LVS | both pass (DRC: the kit's main rules, 590 rules; the extra rules left out) | r14 |
-| scan: eight chains, shifted through on the final netlist | 702 to 707 flops a chain, all eight shift (own check) | r14 |
-| hand-off views agree with the layout | `[[rebuilt]]`: committed LEF and both Liberty files equal the built ones; ports, size, corners and pin order agree (own checks); the LEF is release 1.0's | r14 |
-| clean rebuild reproduces the layout | r10b and r12 reproduced r10 and r11. r14 was built once from an empty build folder, with its ECO stage redone after each ECO change; a second clean rebuild of r14 was not run | r10b, r12, r14 |
+| one point every 8 cycles (12.5 M points/s) | 8 cycles (`bench_cycles_per_point`), with capture running | r16 |
+| fixed latency, at most 30 cycles | 27 cycles for every point, every run; also on both netlists (gatesim 18 of 18) | r16 |
+| about 33,000 cells at synthesis | 34,905 logic cells, 43,139 cells at synthesis with buffers and ties (r14: 34,510 and 42,434), DISTANCE_UNITS 3 | r16 |
+| setup at the slow corner, 0.3 ns uncertainty, 5% OCV | +1.551 ns (recovery of a capture register from the core reset synchronizer; r14: +1.572) | r16 |
+| hold at every corner, 0.05 ns uncertainty | +0.025 ns (fast corner, removal of a point counter from the cfg reset's synchronizer into `core_clk`; r14: +0.042) | r16 |
+| shift mode at 20 MHz | setup +15.15 ns, hold +0.025 ns | r16 |
+| port budgets (ADC 4.0, sequencer 4.5, uplink 5.0, AXI 8.0 ns) | in the SDC; sdc, constrained, exceptions and port skew pass (0.384 ns at slow on `cfg_clk`, limit 0.6; 0.184 ns on `core_clk`, limit 0.5) | r16 |
+| outline 1.6:1, long side south, 53% utilization; locked die area 5.70 to 5.72 mm2, aspect 1.584 to 1.616 | die 3,024.48 x 1,890.00 um, 5,716,267 um2, 1.6003:1; 54.6% (0.8487 mm2 of cells without fill, 0.080 mm2 of them spares, 2.1133 mm2 of SRAM, 5.4227 mm2 of core) | r16 |
+| signals on Metal1 to Metal5 | Metal2 to Metal5, routing check passes | r16 |
+| grid on Metal5, TopMetal1, TopMetal2; static IR within 2% | grid passes; 0.089% (1.07 mV) static drop at sign-off's power, fed at the TopMetal2 pins | r16 |
+| power of release 1.1, at most 63.8 mW by sign-off (10% below release 1.0.1's 70.94), workload `+test=workload` (points at the full rate while bursts are captured), typical corner | 62.56 mW (24.8 mW SRAMs, 19.0 mW registers, 10.4 mW clock network, 8.4 mW combinational); goal `power_mw` passes | r16 |
+| the estimate with the Liberty's conditions at most 73.1 mW (10% below 81.27) | **missed**: 73.92 mW (`make check-power-estimate`; r14: 72.42). The spare groups' clock gates and their tree branches are the rise; pending row `power_estimate` | r16 |
+| points without capture and idle not above release 1.0.1 (83.56 and 15.84 mW by sign-off, 77.16 and 11.95 mW estimated) | points 71.79 mW by sign-off and 67.49 mW estimated, idle 5.59 and 4.34 mW (`make operating-points`); not run on release 1.2 | r14 |
+| no data-path register drives more than 16 sinks | 16 at most (own check); no net over the Liberty's fanout of 8 (sign-off) | r16 |
+| SRAM clock about 0.5 ns ahead of its registers | 0.435 to 0.590 ns at slow on the extracted wires (own check, window 0.3 to 0.7) | r16 |
+| core_clk and cfg_clk trees within 100 ps | +0.015 ns at slow, -0.001 ns at fast (own check); insertion 3.098 ns at slow and 1.255 ns at fast (core_clk, sign-off) | r16 |
+| core_clk registers spread under 0.8 ns at slow (release 1.2) | 0.659 ns with the 488 spare flops, 0.608 ns without (`make clock-picture`, extracted wires scaled 1.12; r14: 1.248) | r16 |
+| clock slew at typical, 150 ps | 120.2 ps worst | r16 |
+| slew and load limits at every corner | met; worst 2.491 ns at a register's D pin (limit 2.507) and 274 fF (limit 300) at slow | r16 |
+| read-data register beside its SRAM pin | placed opposite its `B_DOUT` pin (`flow/read_registers.tcl`, 240 registers) | r16 |
+| equivalence, structure, crossings | pass | r16 |
+| coverage 90%, mutants 85% of 30 and 70% of 20 | 100% of lines, 99.4% of branches; 30 of 30 and 20 of 20 mutants with the extra benches, 28 of 30 (93.3%) and 20 of 20 with the testbench alone, which is what a release counts | r16 |
+| DRC and LVS | both pass (DRC: the kit's main rules; the extra rules left out) | r16 |
+| scan: eight chains, shifted through on the final netlist | 742 to 784 flops a chain, spare flops included, all eight shift (own check) | r16 |
+| spare capacity: about 100 logic gates and 16 flops within 300 um of every point of the rows (release 1.2) | at least 105 gates and 20 flops at all 28,501 points, worst at (2258.05, 32.13) um; 140 groups, 4,900 cells (`make check-spares` on the final database) | r16 |
+| hand-off views agree with the layout | `[[rebuilt]]`: committed LEF and both Liberty files equal the built ones; ports, size, corners, wire scale and pin order agree (own checks); the LEF's pins are release 1.0's | r16 |
+| clean rebuild reproduces the layout | r16 was built once from an empty build folder; a second clean rebuild was not run | r16 |
 
 Closed: the specification, interface, integration notes and review table
 (cases P1 to P5 of the power recovery and E1 to E5 of the ECO readiness among
-them); the full RTL, with two changes since the freeze (clock gates, metal
-revision cells); the testbench and reference model, an extra bench for the
-capture's write schedule, and no surviving mutant; the constraints for both
-modes, with the spare gates stated for each; the locked outline; the
-floorplan, grid, scan, placement with spare groups, clock trees planned for
-power with balanced gated branches, routing and a post-route ECO that
-reroutes only the nets it changes; the hand-off views of release 1.1,
+them); the full RTL, with three changes since the freeze (clock gates, metal
+revision cells, reset crossings); the testbench and reference model, extra
+benches for the capture's write schedule and the reset crossings, and no
+surviving mutant; the constraints for both modes, with the spare gates
+stated for each; the locked outline; the floorplan, grid, scan, placement
+with spare groups, clock trees planned for power with balanced gated
+branches, routing and a post-route ECO that reroutes only the nets it
+changes; the hand-off views of release 1.2 at sign-off's wire scale,
 committed and held to the layout by sign-off; the pin tables and pin-order
-check; release 1.1 signed off with the verdict SIGNOFF PASS and nothing
-pending; every own check, the spare-capacity check among them; coverage in
-CI.
+check; release 1.2 with the verdict SIGNOFF PASS; every own check but the
+power estimate; coverage in CI.
 
 Open:
 
-* release 1.2 is not signed off yet. Its layout (run r15, a clean clone of
-  1804db7 built from an empty build folder) routed clean with zero overflow,
-  after a spot of the register file around (1000 to 1150, 900 to 1000) um
-  had taken eleven detailed passes (79 minutes), and its routed base spreads
-  the `core_clk` registers over 0.615 ns at slow on the extracted wires (spare
-  flops included; release 1.1: 1.248). After the post-route ECO the spread
-  is 0.617 ns (0.608 without the spare flops) and `make check-spares` passes
-  on the final database (`runs/r15_eco_readiness.rst`). Sign-off's power,
-  slack, clocks and electrical checks pass on it (power 62.21 mW, bar
-  63.8; setup +0.952 ns, hold +0.018 ns), but the estimate with the
-  Liberty's conditions is 73.58 mW, over its bar of 73.1 mW by 0.48 mW: the
-  spare gates and their tree branches add 1.25 mW to the clock network.
-  Still to run on the finished layout: the views,
-  the whole sign-off with `--record`, the own checks, the operating points
-  with the spares' share of the power, the clock and layout pictures, the
-  qualification trial with its own configuration, and the release run. The
-  Targets table below is still release 1.1's (run r14);
-* the qualification trial (a metal-only change of no function on the release
-  layout, with a `[frozen]` table) has no routed release 1.2 layout to run
-  on yet;
-* the power estimate of release 1.2 misses its bar (73.58 against 73.1 mW,
-  `make check-power-estimate` fails on run r15); the spare gates' clock pins
-  and branches are the whole rise, and reducing them is the next step;
+* the power estimate of release 1.2 misses its bar (73.92 against
+  73.1 mW, `make check-power-estimate` on run r16, pending row
+  `power_estimate`). The clock network rises from 8.9 mW (r14) to 10.4 mW
+  by sign-off with the spare gates' clock pins and the tree branches that
+  reach them; cutting them is the next step of the ECO readiness;
+* the qualification trial of the ECO readiness (a metal-only change of no
+  function on the release layout, with a `[frozen]` table), the operating
+  points with the spares' share of the power, and the kit's extra DRC rules
+  were not run on release 1.2;
+* a status or counter read whose handshake edge falls at the instant a core
+  reset asserts samples registers that the reset is clearing, so its data
+  can mix old and cleared bits (`runs/r16_reset_crossings.rst`);
 * tool: sign-off's power figure weighs each condition of a cell's internal
   power by the product of its pins' duties, and adds the scan flip-flops'
   unconditioned clock-pin energy in every state. Each SRAM port's enables are
   one net, so the timer counts a port enabled in a share d of the cycles as d
-  squared. With capture running it gives 61.07 mW where the Liberty's
-  conditions give about 72.4 mW (SRAMs +16.0 mW, register clock pins
-  -4.7 mW, run r14). No check fails on it, so there is no pending row, and
-  `make check-power-estimate` holds the estimate in the own checks;
-* the kit's extra DRC rules: not run on release 1.1's layout to the end, and
-  not started on release 1.2 (no GDS yet; Hand-off).
+  squared. With capture running it gives 62.56 mW where the Liberty's
+  conditions give 73.92 mW (run r16). No check fails on it, so there is no
+  pending row, and `make check-power-estimate` holds the estimate in the own
+  checks.
 
 ## Layout of the repository
 
@@ -238,7 +258,7 @@ Open:
 | `rtl/` | SystemVerilog, one module per file, top `jalori_rtb` |
 | `tb/` | the self-checking top-level testbench (nine runs) |
 | `model/` | the bit-exact reference model (Python) |
-| `tests/` | test inputs the project writes (`cases/`), the scan-shift bench, and the extra bench for the capture's write schedule |
+| `tests/` | test inputs the project writes (`cases/`), the scan-shift bench, and the extra benches for the capture's write schedule and the reset crossings |
 | `constraints/` | SDC for the `func` and `shift` modes, and the flow's SDC |
 | `flow/` | OpenROAD-flow-scripts configuration, hooks, floorplan generator |
 | `scripts/` | the project's own checks and their make targets |
@@ -259,7 +279,8 @@ OpenROAD and Yosys (`read_slang`), Verilator, Icarus Verilog, KLayout, Python
 | command | what it does |
 |---|---|
 | `bash .ci/run` | the test command: installs what it uses, then `make ci` |
-| `make ci` | model self-test, `signoff` on lock, design, bench, coverage and mutants, the flow through global placement with its checks, the floorplan and scan check, and `signoff --early` on the placed database |
+| `make ci` | model self-test, `signoff` on lock, design, bench, coverage and mutants, the reset-crossing bench, the flow through global placement with its checks, the floorplan and scan check, and `signoff --early` on the placed database |
+| `make reset-crossing-bench` | each reset dropped alone inside a core cycle around restarts and configuration writes, on the RTL of `design.json` (Verilator; `RESET_CROSSING_DESIGN=` for another) |
 | `make bench` | the testbench through `signoff` |
 | `make place` | synthesis, floorplan, scan replacement, power grid and global placement |
 | `make gds` | the flow to GDS: routing (variant `base`), the post-route ECO (`flow/eco.tcl`, variant `eco`), fill and streaming; each stage redone only when its inputs' content changed |
