@@ -189,3 +189,20 @@ The views were written again (``make views``). Their Liberty comments name
 lose three TopMetal1 strap rectangles beside the north SRAM row, where the
 flow no longer makes rows, and ``make pin-table`` changes only that count
 and the LEF's hash in ``doc/pins.rst``.
+
+The release run, ``make signoff SIGNOFF_FLAGS=--release`` on a clean
+checkout of 22654ef (this clone, every flow stamp up to date), took 18 min
+55 s::
+
+    SIGNOFF PASS jalori_rtb: 31 passed; not applicable: frozen, levels, faults
+    ...
+    FAIL power_estimate: 73.92 mW, above 73.10 mW
+    make: *** [Makefile:58: signoff] Error 1
+
+``make check-spares``, which comes after the estimate in the own checks, did
+not run there; on the same database ``make -k own-checks`` gave::
+
+    PASS spares: 140 groups, 4900 cells of 79761 um2; all 28501 points have at least 105 logic gates and 20 flops within 300 um (worst 105 and 20 at (2258.05, 32.13) um); wiring rules hold; metal revision 0x1
+
+Not run on r16: the operating points, the qualification trial of the ECO
+readiness, the kit's extra DRC rules and a second clean rebuild.

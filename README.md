@@ -24,7 +24,7 @@ change only at clock edges, for a failing case
 
 ## Release 1.2
 
-Release 1.2 mends two faults of release
+**Release commit: 22654ef.** Release 1.2 mends two faults of release
 1.1, a reset crossing in the RTL and the wire scale of the hand-off views,
 and lays the block out anew. The new layout also carries the spare groups
 and metal revision cells for metal-only ECOs. The function, outline, pins,
@@ -77,8 +77,20 @@ passes except the power estimate: with the Liberty's conditions it is
 73.92 mW, over release 1.1's bar of 73.1 mW, because the spare groups' clock
 gates and the tree branches that reach them raise the clock network from
 8.9 to 10.4 mW by sign-off. The miss stands in `signoff/pending`.
-The release run (`make signoff SIGNOFF_FLAGS=--release` on a clean checkout
-of this commit) has not ended yet.
+
+The release was run with `make signoff SIGNOFF_FLAGS=--release` on a clean
+checkout of 22654ef (the r16 clone with its build folder, every flow stamp
+up to date, the views written again and equal to the committed ones), in
+18 min 55 s:
+
+    SIGNOFF PASS jalori_rtb: 31 passed; not applicable: frozen, levels, faults
+
+The own checks that followed passed up to the estimate, which failed
+(`FAIL power_estimate: 73.92 mW, above 73.10 mW`), so `make signoff` ended
+with an error and did not reach `make check-spares`; that check passed on
+the same database in the run before (`make -k own-checks`). Commits after
+22654ef change only documents and records, and their figures come from
+run r16.
 
 ## Release 1.1
 
@@ -225,8 +237,8 @@ with spare groups, clock trees planned for power with balanced gated
 branches, routing and a post-route ECO that reroutes only the nets it
 changes; the hand-off views of release 1.2 at sign-off's wire scale,
 committed and held to the layout by sign-off; the pin tables and pin-order
-check; release 1.2 with the verdict SIGNOFF PASS; every own check but the
-power estimate; coverage in CI.
+check; release 1.2 signed off by the command with `--release` (SIGNOFF
+PASS, 31 passed); every own check but the power estimate; coverage in CI.
 
 Open:
 
