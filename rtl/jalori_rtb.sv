@@ -78,11 +78,10 @@ module jalori_rtb #(
     .rst_n_out (cfg_rst_sync_n)
   );
 
-  // The core reset as the register file sees it asserts at a cfg_clk edge as
-  // well, so that it changes the write and read decisions only at edges
-  rtb_reset_sync #(
-    .SYNC_ASSERT (1'b1)
-  ) u_core_reset_to_cfg (
+  // The core reset as the register file sees it asserts at once and releases
+  // at the second cfg_clk edge. Only the response registers of a CONTROL write
+  // and of a status read take it (rtb_axi_regs).
+  rtb_reset_sync u_core_reset_to_cfg (
     .clk       (cfg_clk),
     .rst_n_in  (core_rst_n),
     .test_mode (test_mode),

@@ -3,10 +3,15 @@
 // edge, where a refused write changes nothing but REFUSED_WRITES. Every
 // configuration register is loaded through its own clock gate enabled by its
 // write strobe, and core status and counters are read straight from core_clk.
+//
+// The core reset as synchronized into cfg_clk asserts at any time. The
+// response register of a write (s_axi_bresp) and of a read (s_axi_rresp) are
+// the only registers that take it: the CONTROL pulses, REFUSED_WRITES and the
+// read data follow the response register's settled value in the next cycle.
 module rtb_axi_regs (
   input  logic                       clk,
   input  logic                       rst_n,
-  input  logic                       core_reset_active,  // changes at cfg_clk edges only
+  input  logic                       core_reset_active,  // asserts at any time
   input  logic                       scan_en,
   input  logic [11:0]                s_axi_awaddr,
   input  logic                       s_axi_awvalid,
@@ -68,9 +73,14 @@ module rtb_axi_regs (
   logic                    write_centre;
   logic                    write_weight;
   logic                    write_config;
+  logic                    config_accepted;
+  logic                    control_write;
   logic                    write_accepted;
   logic                    write_go;
-  logic                    control_go;
+  logic                    write_responded;
+  logic                    restart_request;
+  logic                    clear_request;
+  logic                    control_accepted;
 
   logic                    zone_strobe;
   logic [31:0]             source_read [12];
@@ -83,6 +93,8 @@ module rtb_axi_regs (
   logic                    read_error;
 
   logic [15:0]             refused_writes;
+  logic [15:0]             refused_next;
+  logic [31:0]             read_data;
 
   // write handshake
   assign write_done = write_ready && s_axi_awvalid && s_axi_wvalid;
@@ -91,15 +103,27 @@ module rtb_axi_regs (
     if (!rst_n) begin
       write_ready <= 1'b0;
       s_axi_bvalid <= 1'b0;
-      s_axi_bresp <= OKAY;
+      write_responded <= 1'b0;
     end else begin
       write_ready <= s_axi_awvalid && s_axi_wvalid && !s_axi_bvalid && !write_ready;
+      write_responded <= write_done;
       if (write_done) begin
         s_axi_bvalid <= 1'b1;
-        s_axi_bresp <= write_accepted ? OKAY : SLVERR;
       end else if (s_axi_bready) begin
         s_axi_bvalid <= 1'b0;
       end
+    end
+  end
+
+  // The write decision. For a CONTROL write it reads the core reset, and this
+  // is the one register that does: the CONTROL pulses and REFUSED_WRITES follow
+  // its output in the next cycle. It is cleared at a cfg_clk edge, not by the
+  // cfg reset's assertion, so that the pulses to core_clk change only at edges.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      s_axi_bresp <= OKAY;
+    end else if (write_done) begin
+      s_axi_bresp <= write_accepted ? OKAY : SLVERR;
     end
   end
 
@@ -116,9 +140,12 @@ module rtb_axi_regs (
   assign write_weight = write_word[9:6] == WEIGHT_WORD[9:6];
   assign write_config = write_zone || write_source || write_centre || write_weight;
 
-  assign write_accepted = write_full && ((write_config && !points_busy) || (write_control && !core_reset_active));
-  assign write_go = write_done && write_accepted;
-  assign control_go = write_go && write_control;
+  // A configuration write reads points_busy, which changes at core_clk edges
+  // only, and takes effect at the handshake edge.
+  assign config_accepted = write_full && write_config && !points_busy;
+  assign control_write = write_full && write_control;
+  assign write_accepted = config_accepted || (control_write && !core_reset_active);
+  assign write_go = write_done && config_accepted;
 
   // configuration registers
   logic zone_clk;
@@ -225,41 +252,61 @@ module rtb_axi_regs (
   end
 
   // control pulses
-  // Cleared at a cfg_clk edge, never by the reset's assertion: they feed the
-  // capture's restart on core_clk, which a cfg reset does not reset, so they
-  // change only at clock edges, and a CONTROL write whose handshake completed
-  // before a cfg reset is still carried out. They clear themselves one cycle
-  // after the handshake in any case.
+  // A request is registered at the handshake of every whole-word CONTROL write
+  // and reaches core_clk only if the response register accepted the write, so
+  // the capture, at the first core_clk edge after the handshake, acts on the
+  // decision that the response gives. control_slot holds the slot of the last
+  // CONTROL write with RESTART, and the capture reads it only with
+  // control_restart. They are cleared at a cfg_clk edge, never by the reset's
+  // assertion: they feed the capture on core_clk, which a cfg reset does not
+  // reset, so they change only at clock edges, and a CONTROL write whose
+  // handshake completed before a cfg reset is still carried out. The requests
+  // clear themselves one cycle after the handshake in any case.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      control_restart <= 1'b0;
-      control_clear <= 1'b0;
+      restart_request <= 1'b0;
+      clear_request <= 1'b0;
       control_slot <= 2'd0;
     end else begin
-      control_restart <= control_go && s_axi_wdata[4];
-      control_clear <= control_go && s_axi_wdata[8];
-      if (control_go && s_axi_wdata[4]) begin
+      restart_request <= write_done && control_write && s_axi_wdata[4];
+      clear_request <= write_done && control_write && s_axi_wdata[8];
+      if (write_done && control_write && s_axi_wdata[4]) begin
         control_slot <= s_axi_wdata[1:0];
       end
     end
   end
 
+  assign control_accepted = s_axi_bresp == OKAY;
+  assign control_restart = restart_request && control_accepted;
+  assign control_clear = clear_request && control_accepted;
+
   // refused writes
-  // We clear REFUSED_WRITES at the handshake edge. The core counters clear one
-  // core_clk edge later, but no cfg_clk read can tell the two apart.
+  // A write is counted, or an accepted CLEAR takes effect, at the cfg_clk edge
+  // after its handshake, from the response register. A read at that edge reads
+  // refused_next, so it sees the write as a read one edge later would.
+  always_comb begin
+    refused_next = refused_writes;
+    if (control_clear) begin
+      refused_next = 16'd0;
+    end else if (write_responded && s_axi_bresp == SLVERR && refused_writes != 16'hffff) begin
+      refused_next = refused_writes + 16'd1;
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       refused_writes <= 16'd0;
-    end else if (control_go && s_axi_wdata[8]) begin
-      refused_writes <= 16'd0;
-    end else if (write_done && !write_accepted && refused_writes != 16'hffff) begin
-      refused_writes <= refused_writes + 16'd1;
+    end else begin
+      refused_writes <= refused_next;
     end
   end
 
   // read handshake
   assign read_done = s_axi_arready && s_axi_arvalid;
 
+  // s_axi_rresp is the read decision. For a status or core counter read it
+  // reads the core reset, and it is the one register that does: the read data
+  // pass only when it is OKAY.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       s_axi_arready <= 1'b0;
@@ -278,9 +325,11 @@ module rtb_axi_regs (
 
   always_ff @(posedge clk) begin
     if (read_done) begin
-      s_axi_rdata <= read_value;
+      read_data <= read_value;
     end
   end
+
+  assign s_axi_rdata = s_axi_rresp == OKAY ? read_data : 32'd0;
 
   // metal revision, the low four bits of ID
   logic [3:0] metal_revision;
@@ -301,7 +350,7 @@ module rtb_axi_regs (
       DROPPED_WORD: read_value = {16'd0, dropped_requests};
       IGNORED_WORD: read_value = {16'd0, ignored_strobes};
       DISCARDED_WORD: read_value = {16'd0, discarded_bursts};
-      REFUSED_WORD: read_value = {16'd0, refused_writes};
+      REFUSED_WORD: read_value = {16'd0, refused_next};
       ZONE_WORD: read_value = {14'd0, zone_start};
       default: read_error = 1'b1;
     endcase
@@ -333,7 +382,6 @@ module rtb_axi_regs (
 
     // core registers during a core reset
     if (core_reset_active && read_word >= STATUS_WORD && read_word <= DISCARDED_WORD) begin
-      read_value = 32'd0;
       read_error = 1'b1;
     end
   end

@@ -1,9 +1,5 @@
-// Two-stage reset synchronizer, bypassed in test mode. With SYNC_ASSERT only
-// the first stage takes the reset, so the output asserts at the first clock
-// edge after the input falls as well as releasing at the second.
-module rtb_reset_sync #(
-  parameter bit SYNC_ASSERT = 1'b0
-) (
+// Two-stage reset synchronizer, bypassed in test mode
+module rtb_reset_sync (
   input  logic clk,
   input  logic rst_n_in,
   input  logic test_mode,
@@ -14,23 +10,9 @@ module rtb_reset_sync #(
 
   always_ff @(posedge clk or negedge rst_n_in) begin
     if (!rst_n_in) begin
-      stage[0] <= 1'b0;
+      stage <= 2'b00;
     end else begin
-      stage[0] <= 1'b1;
-    end
-  end
-
-  if (SYNC_ASSERT) begin : g_sync_assert
-    always_ff @(posedge clk) begin
-      stage[1] <= stage[0];
-    end
-  end else begin : g_async_assert
-    always_ff @(posedge clk or negedge rst_n_in) begin
-      if (!rst_n_in) begin
-        stage[1] <= 1'b0;
-      end else begin
-        stage[1] <= stage[0];
-      end
+      stage <= {stage[0], 1'b1};
     end
   end
 
