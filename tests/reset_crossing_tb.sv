@@ -38,7 +38,8 @@ bind RM_IHPSG13_2P_1024x32_c2_bm_bist reset_crossing_port_probe u_reset_crossing
 );
 
 // Each reset dropped alone inside a core cycle, around a capture restart and a
-// configuration write, and with requests every cycle around a stream of writes
+// configuration write, around CONTROL writes and status reads whose handshake
+// meets the core reset, and with requests every cycle around a stream of writes
 module reset_crossing_tb;
 
   localparam real PERIOD = 10.0;
@@ -56,6 +57,9 @@ module reset_crossing_tb;
 
   localparam logic [11:0] CONTROL = 12'h004;
   localparam logic [11:0] CAPTURE_STATUS = 12'h008;
+  localparam logic [11:0] DROPPED_REQUESTS = 12'h00C;
+  localparam logic [11:0] IGNORED_STROBES = 12'h010;
+  localparam logic [11:0] DISCARDED_BURSTS = 12'h014;
   localparam logic [11:0] REFUSED_WRITES = 12'h018;
   localparam logic [11:0] ZONE_START = 12'h01C;
   localparam logic [11:0] SOURCE = 12'h040;
@@ -188,12 +192,24 @@ module reset_crossing_tb;
   always @(u_dut.u_regs.points_busy)
     crossing("u_regs.points_busy", u_dut.u_regs.points_busy, 1'b0);
 
-  always @(u_dut.u_regs.core_reset_active)
-    crossing("u_regs.core_reset_active", u_dut.u_regs.core_reset_active, 1'b0);
+  // The core reset as the register file sees it (core_reset_active) asserts at
+  // any time, and only the response registers s_axi_bresp and s_axi_rresp take
+  // it. Every other register that an access changes is judged here: the
+  // configuration registers' write decision, the CONTROL pulses into core_clk
+  // and the next value of REFUSED_WRITES. The address and data of a write are
+  // steady only while its ready is high, and REFUSED_WRITES and its pending
+  // count clear with the cfg reset.
+  always @(u_dut.u_regs.config_accepted)
+    crossing("u_regs.config_accepted", u_dut.u_regs.config_accepted, u_dut.u_regs.write_ready !== 1'b1);
 
-  // The address and data of a write are steady only while its ready is high
-  always @(u_dut.u_regs.write_accepted)
-    crossing("u_regs.write_accepted", u_dut.u_regs.write_accepted, u_dut.u_regs.write_ready !== 1'b1);
+  always @(u_dut.u_regs.control_restart)
+    crossing("u_regs.control_restart", u_dut.u_regs.control_restart, 1'b0);
+
+  always @(u_dut.u_regs.control_clear)
+    crossing("u_regs.control_clear", u_dut.u_regs.control_clear, 1'b0);
+
+  always @(u_dut.u_regs.refused_next)
+    crossing("u_regs.refused_next", u_dut.u_regs.refused_next, u_dut.u_regs.rst_n !== 1'b1);
 
   // pointer copies
   bit copies_reported = 1'b0;
@@ -321,10 +337,11 @@ module reset_crossing_tb;
     if (!done && cfg_rst_n === 1'b1) error($sformatf("write of %h got no response", address));
   endtask
 
-  task automatic axi_read(logic [11:0] address, output logic [31:0] data);
-    bit done;
+  task automatic axi_read_response(logic [11:0] address, output logic [31:0] data, output logic [1:0] response,
+                                   output bit done);
     done = 1'b0;
     data = '0;
+    response = OKAY;
     cfg_align();
     s_axi_araddr = address;
     s_axi_arvalid = 1'b1;
@@ -333,13 +350,21 @@ module reset_crossing_tb;
       if (s_axi_rvalid === 1'b1) begin
         done = 1'b1;
         data = s_axi_rdata;
-        if (s_axi_rresp !== OKAY)
-          error($sformatf("read of %h answered %s", address, response_name(s_axi_rresp)));
+        response = s_axi_rresp;
+        handshake_edge = edges;
         break;
       end
     end
     s_axi_arvalid = 1'b0;
     if (!done) error($sformatf("read of %h got no response", address));
+  endtask
+
+  task automatic axi_read(logic [11:0] address, output logic [31:0] data);
+    logic [1:0] response;
+    bit done;
+    axi_read_response(address, data, response, done);
+    if (done && response !== OKAY)
+      error($sformatf("read of %h answered %s", address, response_name(response)));
   endtask
 
   task automatic write_okay(logic [11:0] address, logic [31:0] data);
@@ -401,6 +426,8 @@ module reset_crossing_tb;
     int pointer_wanted;
     logic [1:0] response_wanted;
     logic [31:0] zone_wanted;
+    logic [31:0] refused_before;
+    int refused_wanted;
     string reset_name, register_name, sign;
 
     reset_name = core ? "core" : "cfg";
@@ -415,6 +442,7 @@ module reset_crossing_tb;
     // known start
     write_okay(CONTROL, 32'h10 | OLD_SLOT);
     write_okay(ZONE_START, ZONE_BEFORE);
+    axi_read(REFUSED_WRITES, refused_before);
     tick(SETTLE_CYCLES);
 
     // episode
@@ -438,9 +466,12 @@ module reset_crossing_tb;
       zone_wanted = !core ? 32'd0 : response_wanted == OKAY ? ZONE_AFTER : ZONE_BEFORE;
       pointer_wanted = core ? 0 : OLD_SLOT;
     end else begin
-      response_wanted = OKAY;
+      // a CONTROL write is refused at every cfg_clk edge from the first after the
+      // core reset falls; the reset itself clears the pointer
+      response_wanted = core && drop_time < handshake * PERIOD ? SLVERR : OKAY;
       pointer_wanted = core ? 0 : drop_time > handshake * PERIOD ? NEW_SLOT : OLD_SLOT;
     end
+    refused_wanted = !core ? 0 : int'(refused_before) + (response_wanted == SLVERR ? 1 : 0);
     if (done != done_wanted)
       error($sformatf("write response %0s, expected %0s", done ? "seen" : "lost", done_wanted ? "one" : "none"));
     if (done && handshake_edge != handshake)
@@ -451,6 +482,9 @@ module reset_crossing_tb;
       axi_read(ZONE_START, value);
       if (value !== zone_wanted) error($sformatf("ZONE_START reads %0d, expected %0d", value, zone_wanted));
     end
+    axi_read(REFUSED_WRITES, value);
+    if (value !== 32'(refused_wanted))
+      error($sformatf("REFUSED_WRITES reads %0d, expected %0d", value, refused_wanted));
 
     // capture
     axi_read(CAPTURE_STATUS, value);
@@ -463,6 +497,74 @@ module reset_crossing_tb;
                       u_dut.u_capture.write_slot[1], value[1:0]));
 `endif
     burst(int'(value[1:0]));
+  endtask
+
+  // CONTROL writes and status reads at the edges of a core reset
+  // The handshake is at cfg_clk edge H. The core reset falls fall_before ns
+  // before H and rises rise_after ns after H (a negative figure rises before H).
+  // From the first cfg_clk edge after the fall until the core logic is out of
+  // reset, a CONTROL write gets SLVERR, changes nothing and is counted in
+  // REFUSED_WRITES, and CAPTURE_STATUS and the core counters read SLVERR with
+  // zero data.
+  localparam int ACCESS_KINDS = 5;
+  logic [11:0] access_address [ACCESS_KINDS] = '{CONTROL, CAPTURE_STATUS, DROPPED_REQUESTS, IGNORED_STROBES,
+                                                 DISCARDED_BURSTS};
+
+  task automatic core_reset_at(realtime fall, realtime rise);
+    #(fall - $realtime);
+    core_rst_n = 1'b0;
+    #(rise - $realtime);
+    core_rst_n = 1'b1;
+  endtask
+
+  task automatic run_access_episode(int kind, real fall_before, real rise_after);
+    int handshake;
+    logic [31:0] value, refused_before, data;
+    logic [1:0] response;
+    bit done;
+
+    episode = $sformatf("core reset %0.1f ns before H, released %0.1f ns %s H, %s %h", fall_before,
+                        rise_after < 0.0 ? -rise_after : rise_after, rise_after < 0.0 ? "before" : "after",
+                        kind == 0 ? "write of" : "read of", access_address[kind]);
+
+    // known start: capture restarted at OLD_SLOT and idle
+    write_okay(CONTROL, 32'h10 | OLD_SLOT);
+    tick(SETTLE_CYCLES);
+    axi_read(CAPTURE_STATUS, value);
+    if (int'(value[1:0]) != OLD_SLOT || value[25:24] != IDLE)
+      error($sformatf("CAPTURE_STATUS %h before the episode", value));
+    axi_read(REFUSED_WRITES, refused_before);
+    tick(4);
+
+    // episode
+    cfg_align();
+    handshake = edges + 4;
+    fork
+      core_reset_at(handshake * PERIOD - fall_before, handshake * PERIOD + rise_after);
+      if (kind == 0) axi_write(CONTROL, 32'h10 | NEW_SLOT, response, done);
+      else axi_read_response(access_address[kind], data, response, done);
+    join
+    tick(RECOVERY_CYCLES);
+
+    if (!done) error("no response");
+    else begin
+      if (handshake_edge != handshake)
+        error($sformatf("handshake at edge %0d, planned %0d", handshake_edge, handshake));
+      if (response !== SLVERR) error($sformatf("answered %s, expected SLVERR", response_name(response)));
+      if (kind != 0 && data !== 32'd0) error($sformatf("read data %h, expected zero", data));
+    end
+
+    // nothing changed but REFUSED_WRITES; the reset cleared the pointer
+    axi_read(CAPTURE_STATUS, value);
+    if (int'(value[1:0]) != 0) error($sformatf("pointer %0d after the reset, expected 0", value[1:0]));
+    if (value[25:24] != IDLE) error($sformatf("CAPTURE_STATUS %h, capture not idle", value));
+    axi_read(REFUSED_WRITES, value);
+    if (value !== refused_before + (kind == 0 ? 32'd1 : 32'd0))
+      error($sformatf("REFUSED_WRITES reads %0d, expected %0d", value, refused_before + (kind == 0 ? 1 : 0)));
+    for (int k = 1; k < ACCESS_KINDS; k++) begin
+      axi_read(access_address[k], value);
+      if (k > 1 && value !== 32'd0) error($sformatf("%h reads %0d after the reset, expected 0", access_address[k], value));
+    end
   endtask
 
   // points in flight
@@ -694,6 +796,7 @@ module reset_crossing_tb;
 
   initial begin
     real offsets [4] = '{1.0, 3.0, 6.0, 9.0};
+    real access_falls [8] = '{1.4, 3.0, 5.0, 9.0, 11.0, 15.0, 19.0, 19.5};
     int episodes = 0;
 
     tick(6);
@@ -705,7 +808,7 @@ module reset_crossing_tb;
     // cfg_rst_n, then core_rst_n
     for (int core = 0; core < 2; core++) begin
       foreach (offsets[i]) begin
-        for (int cycle = -1; cycle <= 1; cycle++) begin
+        for (int cycle = -2; cycle <= 1; cycle++) begin
           run_episode(core[0], 1'b0, cycle, offsets[i]);
           episodes++;
         end
@@ -714,6 +817,18 @@ module reset_crossing_tb;
           episodes++;
         end
       end
+    end
+
+    // A CONTROL write and each status read with the core reset falling in
+    // either core cycle before its handshake edge, held 80 ns after it, and
+    // once with a short reset that ends before the edge
+    for (int kind = 0; kind < ACCESS_KINDS; kind++) begin
+      foreach (access_falls[i]) begin
+        run_access_episode(kind, access_falls[i], 80.0);
+        episodes++;
+      end
+      run_access_episode(kind, 14.0, -0.5);
+      episodes++;
     end
 
     // Requests every cycle through cfg_rst_n, then core_rst_n. The release
