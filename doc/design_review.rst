@@ -50,7 +50,10 @@ bench run (``+test=NAME`` of the top-level testbench) or flow run that covers it
      - The cfg domain sees the core reset through its own synchronizer;
        ``CONTROL`` writes and status reads get SLVERR during it.
      - ``resets``: AXI write and read during a core reset, at the first served
-       edge after it, and one edge earlier
+       edge after it, and one edge earlier; ``make reset-crossing-bench``: a
+       ``CONTROL`` write and each status read whose handshake edge follows the
+       fall by 1.4 to 19.5 ns, and one after a short reset that ends before
+       that edge
    * - R5
      - The chip's divider puts cfg_clk 0.19 to 0.24 ns after core_clk at the
        fast corner, so a 0.13 ns path from core_clk to cfg_clk fails hold in

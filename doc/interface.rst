@@ -157,8 +157,7 @@ Resets
 ------
 
 Each reset is asserted asynchronously and released through a two-stage
-synchronizer in each clock domain that it acts on. The register file takes the
-core reset through a synchronizer that asserts at ``cfg_clk`` edges as well. A
+synchronizer in each clock domain that it acts on. A
 reset that falls or rises at least a setup time before a rising edge of a clock
 counts that edge as the first after the change; a later change makes the next
 edge the first.
@@ -177,9 +176,7 @@ edge the first.
        configuration registers and the SRAM contents keep their values.
      - Strobes and requests are ignored and not counted. AXI writes to
        ``CONTROL`` and reads of ``CAPTURE_STATUS`` and the three core counters
-       get SLVERR from the second ``cfg_clk`` edge after ``core_rst_n`` falls.
-       At the first edge they are still served, and such a read returns the
-       cleared values.
+       get SLVERR.
    * - ``cfg_rst_n``
      - Clears every configuration register, ``REFUSED_WRITES`` and the core
        counters ``DROPPED_REQUESTS``, ``IGNORED_STROBES`` and
@@ -464,4 +461,4 @@ Requests meeting on one resource
    * - AXI write and read outstanding together
      - served independently, in any order
    * - a control write or status read during a core reset
-     - SLVERR from the second ``cfg_clk`` edge after the fall (see Resets)
+     - SLVERR

@@ -357,10 +357,16 @@ Each reset is asserted asynchronously and released through a two-stage
 high. Each domain also sees the other's reset through a synchronizer of its own,
 so the point pipeline stops on a cfg reset, whose registers it depends on, and
 the register file refuses core-side accesses during a core reset. The core
-reset's crossing into ``cfg_clk`` resets only its first stage, so it asserts at
-a ``cfg_clk`` edge too and the register file's decisions change only at edges.
-For the same reason ``points_busy`` and the ``CONTROL`` pulses are cleared at a
-clock edge, never by a reset's assertion. The point pipeline, the output
+reset's crossing into ``cfg_clk`` asserts at once, as the capture and the
+counters are reset, and releases at the second ``cfg_clk`` edge. One register
+of each access takes it: ``s_axi_bresp`` decides a ``CONTROL`` write at its
+handshake edge and ``s_axi_rresp`` a status read. The ``CONTROL`` pulses into
+``core_clk`` pass only while ``s_axi_bresp`` is OKAY, ``REFUSED_WRITES`` counts
+a refused write at the next ``cfg_clk`` edge from it, and ``s_axi_rdata`` is
+zero unless ``s_axi_rresp`` is OKAY, so the registers that act on the decision
+see it settled. ``points_busy`` and the ``CONTROL`` pulses are cleared at a
+clock edge, never by a reset's assertion, so the register file's configuration
+decisions and the capture's restart inputs change only at edges. The point pipeline, the output
 registers and the counters are reset by either reset.
 Registers that drive SRAM address, data or enable pins have no asynchronous
 reset: an asynchronous clear just after a clock edge would move the SRAM pins
