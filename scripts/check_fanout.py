@@ -14,6 +14,7 @@ CONTROL = [
     ("u_capture.state*", "capture state"),
     ("u_regs.s_axi_*ready*", "AXI handshake state"),
     ("u_regs.s_axi_*valid*", "AXI response state"),
+    ("u_regs.s_axi_rresp*", "AXI read response, the read decision that passes or zeroes the read data"),
     ("u_*_reset_*.stage*", "reset synchronizer"),
 ]
 
@@ -26,7 +27,10 @@ def pattern_regex(pattern):
 
 
 def count_sinks(design, net):
+    """Receiving pins behind the net, through buffers and inverters, and the
+    antenna diodes on those nets apart: a diode is protection, not a receiver."""
     sinks = 0
+    diodes = 0
     nets = [net]
     seen = set()
     while nets:
@@ -39,13 +43,15 @@ def count_sinks(design, net):
             if not iterm.isInputSignal() or iterm.getMTerm().getName() in SKIPPED_PINS:
                 continue
             master = iterm.getInst().getMaster()
-            if design.isBuffer(master) or design.isInverter(master):
+            if master.getType() == "CORE_ANTENNACELL":
+                diodes += 1
+            elif design.isBuffer(master) or design.isInverter(master):
                 for out in iterm.getInst().getITerms():
                     if out.isOutputSignal() and out.getNet() is not None:
                         nets.append(out.getNet())
             else:
                 sinks += 1
-    return sinks
+    return sinks, diodes
 
 
 def main():
@@ -68,7 +74,9 @@ def main():
         for iterm in inst.getITerms():
             if iterm.getMTerm().getName() not in ("Q", "QN") or iterm.getNet() is None:
                 continue
-            item = (count_sinks(design, iterm.getNet()), f"{name}/{iterm.getMTerm().getName()}")
+            sinks, diodes = count_sinks(design, iterm.getNet())
+            pin = f"{name}/{iterm.getMTerm().getName()}" + (f"  (+{diodes} antenna diode{'s' if diodes > 1 else ''})" if diodes else "")
+            item = (sinks, pin)
             match = next((c for c in controls if c[0].match(name)), None)
             if match:
                 control.append(item + (match[1], match[2]))
