@@ -234,3 +234,13 @@ and its ``record`` check compares later runs with it.
      - 0
      - 0.849
      - r16_reset_crossings.rst
+   * - r17 core reset's decision in the response registers (release 1.3 layout)
+     - 07ece92
+     - GDS, views, whole sign-off run (recorded), SIGNOFF PASS; estimate over its bar
+     - +1.589 (sign-off)
+     - 0
+     - +0.030 (sign-off)
+     - 0
+     - 0
+     - 0.844
+     - r17_core_reset_decision.rst
