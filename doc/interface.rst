@@ -157,10 +157,9 @@ Resets
 ------
 
 Each reset is asserted asynchronously and released through a two-stage
-synchronizer in each clock domain that it acts on. A
-reset that falls or rises at least a setup time before a rising edge of a clock
-counts that edge as the first after the change; a later change makes the next
-edge the first.
+synchronizer in each clock domain that it acts on. A reset that falls or rises
+at least a setup time before a rising edge of a clock counts that edge as the
+first after the change; a later change makes the next edge the first.
 
 .. list-table::
    :header-rows: 1
