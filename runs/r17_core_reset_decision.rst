@@ -197,6 +197,17 @@ command at version 1.6d. It is still 62.40 mW, where the Liberty's
 conditions give 73.75 mW, so the README's ``tool:`` row on its power
 weighting stands.
 
+The release run, ``make signoff SIGNOFF_FLAGS=--release`` on a clean
+checkout of 650d31b (this clone, every flow stamp up to date), took 16 min
+54 s::
+
+    SIGNOFF PASS jalori_rtb: 31 passed; not applicable: frozen, levels, faults
+    ...
+    PASS fanout
+    ...
+    FAIL power_estimate: 73.75 mW, above 73.10 mW
+    make: *** [Makefile:58: signoff] Error 1
+
 Not run on r17: the operating points, the qualification trial of the ECO
 readiness, the kit's extra DRC rules and a second clean rebuild.
 

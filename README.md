@@ -26,7 +26,7 @@ case (`runs/r17_core_reset_decision.rst`).
 
 ## Release 1.3
 
-Release 1.3 mends one fault of release
+**Release commit: 650d31b.** Release 1.3 mends one fault of release
 1.2 and lays the block out anew. In release 1.2, a `CONTROL` write or a
 status read whose handshake was the first `cfg_clk` edge after
 `core_rst_n` fell was served, although the capture and the counters were
@@ -70,8 +70,19 @@ passes except the power estimate: 73.75 mW with the Liberty's conditions,
 over release 1.1's bar of 73.1 mW, for release 1.2's reason (the spare
 groups' clock gates). The miss stands in `signoff/pending`.
 
-The release run (`make signoff SIGNOFF_FLAGS=--release` on a clean checkout
-of this commit) has not ended yet.
+The release was run with `make signoff SIGNOFF_FLAGS=--release` on a clean
+checkout of 650d31b (the r17 clone with its build folder, every flow stamp
+up to date, the views written again and equal to the committed ones), in
+16 min 54 s:
+
+    SIGNOFF PASS jalori_rtb: 31 passed; not applicable: frozen, levels, faults
+
+The own checks that followed passed up to the estimate, which failed
+(`FAIL power_estimate: 73.75 mW, above 73.10 mW`), so `make signoff` ended
+with an error and did not reach `make check-spares`; that check passed on
+the same database in the run before (`make -k own-checks`). Commits after
+650d31b change only documents and records, and their figures come from
+run r17.
 
 ## Release 1.2
 
@@ -288,8 +299,8 @@ with spare groups, clock trees planned for power with balanced gated
 branches, routing and a post-route ECO that reroutes only the nets it
 changes; the hand-off views of release 1.3 at sign-off's wire scale,
 committed and held to the layout by sign-off; the pin tables and pin-order
-check; release 1.3 with the whole sign-off's verdict SIGNOFF PASS (the release run
-on it is reported above); every own check but the power estimate; coverage in CI.
+check; release 1.3 signed off by the command with `--release` (SIGNOFF PASS,
+31 passed); every own check but the power estimate; coverage in CI.
 
 Open:
 
