@@ -523,7 +523,15 @@ foreach inst [$block getInsts] {
   incr small_buffers
 }
 puts "ECO: $small_buffers new sg13g2_buf_1 made sg13g2_buf_2"
+
+# The SRAM pins' antenna diodes again: a buffer that a repair put in front of
+# a pin, or behind a read-data pin, leaves the pin or the new gate without one
+source $::env(JALORI_ROOT)/flow/macro_diodes.tcl
+macro_diodes_legalize [macro_diodes_place {input sink}] {PLACED FIRM LOCKED FIXED}
 legalize_changed $placed_insts
+if {[macro_diodes_report]} {
+  utl::error FLW 984 "ECO: SRAM pins without an antenna diode within reach"
+}
 
 # 6. Routing again, of the changed nets only. The extraction in step 1
 # rewrites every wire as a tree from the net's pins and drops the router's

@@ -66,7 +66,7 @@ place: floorplan
 
 place-detail: place
 	$(FLOW_STAMP) $(FLOW_STAMPS)/place-detail \
-	  --inputs $(FLOW_RESULTS)/3_3_place_gp.odb $(FLOW_LAYOUT) $(FLOW_ROOT)/flow/spare_legalize.tcl \
+	  --inputs $(FLOW_RESULTS)/3_3_place_gp.odb $(FLOW_LAYOUT) $(FLOW_ROOT)/flow/spare_legalize.tcl $(FLOW_ROOT)/flow/macro_diodes.tcl \
 	  --outputs $(addprefix $(FLOW_RESULTS)/,3_place.odb 3_place.sdc) \
 	  -- $(FLOW_ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
 
@@ -82,7 +82,7 @@ cts: place-detail
 route: cts
 	$(FLOW_STAMP) $(FLOW_STAMPS)/route \
 	  --inputs $(addprefix $(FLOW_RESULTS)/,4_cts.odb 4_cts.sdc) $(FLOW_LAYOUT) \
-	    $(FLOW_ROOT)/flow/pre_global_route.tcl \
+	    $(FLOW_ROOT)/flow/pre_global_route.tcl $(FLOW_ROOT)/flow/macro_diodes.tcl \
 	  --outputs $(addprefix $(FLOW_RESULTS)/,5_route.odb 5_route.sdc) \
 	  -- $(FLOW_ORFS) do-route SKIP_REPORT_METRICS=1
 
@@ -98,7 +98,7 @@ base-gds: route
 eco: route
 	$(FLOW_STAMP) $(FLOW_STAMPS)/eco \
 	  --inputs $(addprefix $(FLOW_RESULTS)/,5_route.odb 5_route.sdc) $(FLOW_LAYOUT) $(FLOW_ROOT)/flow/eco.tcl \
-	    $(FLOW_ROOT)/flow/rc_scale.json \
+	    $(FLOW_ROOT)/flow/rc_scale.json $(FLOW_ROOT)/flow/macro_diodes.tcl \
 	  --outputs $(addprefix $(FLOW_ECO)/,5_route.odb 5_route.sdc) \
 	  -- $(FLOW_ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(FLOW_ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco \
 	    JALORI_BASE_RESULTS=$(FLOW_RESULTS)

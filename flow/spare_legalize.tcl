@@ -35,3 +35,7 @@ for {set b 0} {$b < 4} {incr b} {
   $other setPlacementStatus FIRM
 }
 utl::info FLW 975 "Metal revision cells paired and held."
+
+# Antenna diodes at the SRAM inputs, held beside their pins
+source $::env(JALORI_ROOT)/flow/macro_diodes.tcl
+macro_diodes_legalize [macro_diodes_place input] {FIRM LOCKED FIXED}
