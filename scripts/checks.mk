@@ -32,14 +32,14 @@ CLOCK_TREE_BAD_ODB ?= $(CHECKS_RESULTS)/3_3_place_gp.odb
   check-scan check-scan-selftest \
   check-xprop check-xprop-rtl check-xprop-netlist check-xprop-selftest \
   check-sram-resets check-sram-resets-selftest check-views check-views-selftest check-views-scale-selftest \
-  check-pin-order check-pin-order-selftest pin-table
+  check-pin-order check-pin-order-selftest pin-table check-antenna check-antenna-selftest
 
 own-checks: check-outline check-fanout check-clock-tree check-scan check-xprop check-sram-resets check-views \
-  check-pin-order check-power-estimate check-spares
+  check-pin-order check-power-estimate check-spares check-antenna
 
 own-checks-selftest: check-floorplan-selftest check-fanout-selftest check-clock-tree-selftest check-scan-selftest \
   check-xprop-selftest check-sram-resets-selftest check-views-selftest check-views-scale-selftest \
-  check-pin-order-selftest check-power-estimate-selftest check-spares-selftest
+  check-pin-order-selftest check-power-estimate-selftest check-spares-selftest check-antenna-selftest
 
 # A selftest passes only when its check fails on the bad input with the expected verdict
 CHECKS_EXPECT_FAILURE = $(CHECKS_PYTHON) $(CHECKS_ROOT)/scripts/expect_failure.py
@@ -316,3 +316,26 @@ power-breakdown-selftest:
 	$(CHECKS_EXPECT_FAILURE) $(POWER_SELFTEST)/cut_activity.log \
 	  '^FAIL power_breakdown: .*activity.tcl is cut short' \
 	  $(POWER_BREAKDOWN) $(POWER_SELFTEST)/cut_activity --out $(POWER_SELFTEST)/cut_activity.rst
+
+# Antenna ratios of the final GDS under a strict copy of the kit's KLayout deck
+ANTENNA_GDS ?= $(CHECKS_FINAL)/6_final.gds
+ANTENNA_THREADS ?= 8
+ANTENNA_PYTHON ?= $(or $(PYTHON_EXE),python3)
+ANTENNA_CHECK = $(ANTENNA_PYTHON) $(CHECKS_ROOT)/scripts/check_antenna.py --threads $(ANTENNA_THREADS) --map
+ANTENNA_SELFTEST_WORK ?= $(CHECKS_WORK)/antenna_selftest
+
+check-antenna:
+	$(ANTENNA_CHECK) --gds $(ANTENNA_GDS) --work $(CHECKS_WORK)/antenna
+
+# Gates on long Metal2 wires: one without a diode, one whose diode joins at
+# Metal3, one at a ratio of 209.7, and the control whose diode joins at Metal1,
+# which must not be reported
+check-antenna-selftest:
+	@mkdir -p $(ANTENNA_SELFTEST_WORK)
+	$(ANTENNA_PYTHON) $(CHECKS_ROOT)/scripts/antenna_selftest_gds.py $(ANTENNA_SELFTEST_WORK)/antenna_selftest.gds
+	$(CHECKS_EXPECT_FAILURE) $(ANTENNA_SELFTEST_WORK)/check.log \
+	  '^FAIL antenna: 18 violations \(6 with ratio 200\.\.220\): Ant\.b_Metal2 3, .*; in antenna_diode_metal3 6, antenna_marginal 6, antenna_open 6$$' \
+	  $(ANTENNA_CHECK) --gds $(ANTENNA_SELFTEST_WORK)/antenna_selftest.gds --topcell antenna_selftest \
+	  --work $(ANTENNA_SELFTEST_WORK) --list 100
+	@if grep -q '^  Ant\..*antenna_diode_metal1' $(ANTENNA_SELFTEST_WORK)/check.log; then \
+	  echo "selftest: the control antenna_diode_metal1 is reported"; exit 1; fi
