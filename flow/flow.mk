@@ -74,7 +74,7 @@ place-detail: place
 cts: place-detail
 	$(FLOW_STAMP) $(FLOW_STAMPS)/cts \
 	  --inputs $(addprefix $(FLOW_RESULTS)/,3_place.odb 3_place.sdc) $(FLOW_LAYOUT) $(FLOW_SDC) \
-	    $(addprefix $(FLOW_ROOT)/flow/,pre_cts.tcl post_cts.tcl clock_common.tcl clock_spares.tcl clock_leaves.tcl \
+	    $(addprefix $(FLOW_ROOT)/flow/,macro_diodes.tcl pre_cts.tcl post_cts.tcl clock_common.tcl clock_spares.tcl clock_leaves.tcl \
 	      clock_resize.tcl clock_gates.tcl clock_tuning.tcl clock_balance.tcl) \
 	  --outputs $(addprefix $(FLOW_RESULTS)/,4_cts.odb 4_cts.sdc) \
 	  -- $(FLOW_ORFS) do-cts SKIP_REPORT_METRICS=1

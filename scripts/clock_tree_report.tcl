@@ -51,8 +51,10 @@ proc clock_network {port} {
     set loads 0
     foreach iterm [$net getITerms] {
       if {![$iterm isInputSignal]} continue
-      incr loads
       set inst [$iterm getInst]
+      # antenna diodes at SRAM clock pins are no sinks
+      if {[[$inst getMaster] getType] eq "CORE_ANTENNACELL"} continue
+      incr loads
       set master [[$inst getMaster] getName]
       if {[regexp {^sg13g2_(buf|inv)_\d+$} $master]} {
         incr buffers
