@@ -50,12 +50,12 @@ $(addprefix build/signoff/power_,$(OPERATING_POINTS)): build/signoff/power_%:
 	$(SIGNOFF) run $(CONFIG) --only power -D power_workload="test=workload +stretch=$*" -j $(JOBS) --out $@
 
 # Every level from a clean checkout to GDS and the hand-off views, then the
-# whole sign-off and the project's own checks; both run before either fails.
+# whole sign-off and every one of the project's own checks; all run before any fails.
 # SIGNOFF_FLAGS=--release runs the release bars.
 SIGNOFF_FLAGS ?=
 
 signoff: views
 	status=0; \
 	$(SIGNOFF) run $(CONFIG) $(SIGNOFF_FLAGS) -j $(JOBS) || status=1; \
-	$(MAKE) --no-print-directory own-checks || status=1; \
+	$(MAKE) --no-print-directory -k own-checks || status=1; \
 	exit $$status
