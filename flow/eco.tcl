@@ -524,6 +524,10 @@ foreach inst [$block getInsts] {
 }
 puts "ECO: $small_buffers new sg13g2_buf_1 made sg13g2_buf_2"
 
+# 5b. The buffers of 5a can speed up a path that step 4 repaired for hold, so
+# hold is repaired once more on the same estimates
+repair_timing -hold -hold_margin 0.06 -allow_setup_violations -max_buffer_percent 5
+
 # The SRAM pins' antenna diodes again: a buffer that a repair put in front of
 # a pin, or behind a read-data pin, leaves the pin or the new gate without one
 source $::env(JALORI_ROOT)/flow/macro_diodes.tcl
