@@ -603,10 +603,13 @@ append_env_var route_args DISABLE_VIA_GEN -disable_via_gen 0
 append_env_var route_args REPAIR_PDN_VIA_LAYER -repair_pdn_vias 1
 append_env_var route_args DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
 detailed_route {*}$route_args
+
+# The router's antenna check reads a few percent below the kit's deck on the
+# GDS (197.6 against 201.5 on an input port's net), so nets within 10% of the
+# limit get a diode too
 set antenna_rounds 0
 set antenna_limit [expr {[env_var_exists_and_non_empty MAX_REPAIR_ANTENNAS_ITER_DRT] ? $::env(MAX_REPAIR_ANTENNAS_ITER_DRT) : 3}]
-while {[check_antennas] && $antenna_rounds < $antenna_limit} {
-  repair_antennas
+while {$antenna_rounds < $antenna_limit && [repair_antennas -ratio_margin 10]} {
   detailed_route {*}$route_args
   incr antenna_rounds
 }
