@@ -7,8 +7,8 @@
 # Cells that were there before stay where they are; new and resized cells are
 # legalized around them, and the nets the repairs changed are routed again in
 # detail along their global routes, which are updated incrementally. Every
-# other net keeps its wires. The result is written as 5_route.odb of the flow
-# variant 'eco', which the finishing steps and sign-off read.
+# other net keeps its wires. The result is written as 5_4_eco.odb of the flow
+# variant 'eco', for the last hold repair (flow/eco_hold.tcl).
 #
 # Run through the flow's 'run' target with FLOW_VARIANT=eco, so RESULTS_DIR is
 # the variant's folder; JALORI_BASE_RESULTS names the routed base results.
@@ -607,9 +607,16 @@ detailed_route {*}$route_args
 # The router's antenna check reads a few percent below the kit's deck on the
 # GDS (197.6 against 201.5 on an input port's net), so nets within 10% of the
 # limit get a diode too
+proc antenna_cells {} {
+  llength [lmap inst [[ord::get_db_block] getInsts] {
+    expr {[[$inst getMaster] getType] eq "CORE_ANTENNACELL" ? $inst : [continue]}}]
+}
 set antenna_rounds 0
 set antenna_limit [expr {[env_var_exists_and_non_empty MAX_REPAIR_ANTENNAS_ITER_DRT] ? $::env(MAX_REPAIR_ANTENNAS_ITER_DRT) : 3}]
-while {$antenna_rounds < $antenna_limit && [repair_antennas -ratio_margin 10]} {
+while {$antenna_rounds < $antenna_limit} {
+  set diodes [antenna_cells]
+  repair_antennas -ratio_margin 10
+  if {[antenna_cells] == $diodes} break
   detailed_route {*}$route_args
   incr antenna_rounds
 }
@@ -670,8 +677,8 @@ puts "ECO: [expr {[llength $changed] + [llength $also_routed]}] nets routed agai
 filler_placement $::env(FILL_CELLS)
 check_placement
 global_connect
-orfs_write_db $::env(RESULTS_DIR)/5_route.odb
-orfs_write_sdc $::env(RESULTS_DIR)/5_route.sdc
+orfs_write_db $::env(RESULTS_DIR)/5_4_eco.odb
+orfs_write_sdc $::env(RESULTS_DIR)/5_4_eco.sdc
 extract after
 summary after
 report_check_types -max_slew -max_capacitance -violators -digits 3

@@ -26,7 +26,7 @@ FLOW_SDC := $(addprefix $(FLOW_ROOT)/constraints/,jalori_rtb_flow.sdc jalori_rtb
 FLOW_FLOORPLAN ?= $(FLOW_ROOT)/flow/floorplan.toml
 FLOW_SLOW_LIB := $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 
-.PHONY: synth floorplan place place-detail cts route eco gds base-gds place-image gds-image \
+.PHONY: synth floorplan place place-detail cts route eco eco-hold gds base-gds place-image gds-image \
   check-floorplan check-floorplan-selftest
 
 # Liberty copies for the layout's timing sessions (flow/config.mk)
@@ -99,12 +99,21 @@ eco: route
 	$(FLOW_STAMP) $(FLOW_STAMPS)/eco \
 	  --inputs $(addprefix $(FLOW_RESULTS)/,5_route.odb 5_route.sdc) $(FLOW_LAYOUT) $(FLOW_ROOT)/flow/eco.tcl \
 	    $(FLOW_ROOT)/flow/rc_scale.json $(FLOW_ROOT)/flow/macro_diodes.tcl \
-	  --outputs $(addprefix $(FLOW_ECO)/,5_route.odb 5_route.sdc) \
+	  --outputs $(addprefix $(FLOW_ECO)/,5_4_eco.odb 5_4_eco.sdc eco_after_slow.spef eco_after_fast.spef) \
 	  -- $(FLOW_ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(FLOW_ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco \
 	    JALORI_BASE_RESULTS=$(FLOW_RESULTS)
 
+# Delay cells at the endpoints that still miss hold on the ECO's extracted
+# wires, and their nets routed again (flow/eco_hold.tcl)
+eco-hold: eco
+	$(FLOW_STAMP) $(FLOW_STAMPS)/eco-hold \
+	  --inputs $(addprefix $(FLOW_ECO)/,5_4_eco.odb 5_4_eco.sdc eco_after_slow.spef eco_after_fast.spef) \
+	    $(FLOW_LAYOUT) $(FLOW_ROOT)/flow/eco_hold.tcl $(FLOW_ROOT)/flow/macro_diodes.tcl $(FLOW_ROOT)/flow/rc_scale.json \
+	  --outputs $(addprefix $(FLOW_ECO)/,5_route.odb 5_route.sdc) \
+	  -- $(FLOW_ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(FLOW_ROOT)/flow/eco_hold.tcl RUN_LOG_NAME_STEM=5_5_eco_hold
+
 # The delivered layout: the ECO's database finished and streamed
-gds: eco
+gds: eco-hold
 	$(FLOW_STAMP) $(FLOW_STAMPS)/eco-gds \
 	  --inputs $(addprefix $(FLOW_ECO)/,5_route.odb 5_route.sdc) $(FLOW_LAYOUT) \
 	  --outputs $(addprefix $(FLOW_ECO)/,6_final.odb 6_final.gds) \
