@@ -96,6 +96,41 @@ append_env_var route_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
 append_env_var route_args DISABLE_VIA_GEN -disable_via_gen 0
 append_env_var route_args REPAIR_PDN_VIA_LAYER -repair_pdn_vias 1
 append_env_var route_args DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
+# The router would check the kept clock wires' pin vias with the clock rule's
+# spacing and never settle (as in flow/eco.tcl), so the clock nets route
+# without their rule. Afterwards they get it back, and those the router left
+# alone take their marked wires again from the database as read.
+set clock_rules {}
+foreach net [$block getNets] {
+  set rule [$net getNonDefaultRule]
+  if {$rule ne "NULL"} {
+    lappend clock_rules $net $rule
+    $net setNonDefaultRule NULL
+  }
+}
+
+proc wire_path {wire} {
+  set decoder [odb::dbWireDecoder]
+  $decoder begin $wire
+  set path {}
+  while {[set opcode [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+    if {$opcode == $odb::dbWireDecoder_RULE} continue
+    lappend path $opcode
+    if {$opcode == $odb::dbWireDecoder_POINT} {
+      lappend path [$decoder getPoint]
+    } elseif {$opcode == $odb::dbWireDecoder_POINT_EXT} {
+      lappend path [$decoder getPoint_ext]
+    } elseif {$opcode == $odb::dbWireDecoder_TECH_VIA} {
+      lappend path [[$decoder getTechVia] getName]
+    } elseif {$opcode == $odb::dbWireDecoder_VIA} {
+      lappend path [[$decoder getVia] getName]
+    } elseif {$opcode in [list $odb::dbWireDecoder_PATH $odb::dbWireDecoder_JUNCTION $odb::dbWireDecoder_SHORT]} {
+      lappend path [[$decoder getLayer] getName]
+    }
+  }
+  return $path
+}
+
 if {$count} {
   detailed_route {*}$route_args
   proc antenna_cells {} {
@@ -109,6 +144,23 @@ if {$count} {
     detailed_route {*}$route_args
   }
 }
+set as_read [odb::dbDatabase_create]
+odb::read_db $as_read $::env(RESULTS_DIR)/5_4_eco.odb
+set read_block [[$as_read getChip] getBlock]
+set rerouted 0
+foreach {net rule} $clock_rules {
+  $net setNonDefaultRule $rule
+  set wire [$net getWire]
+  set read_wire [[$read_block findNet [$net getName]] getWire]
+  if {$wire eq "NULL" || $read_wire eq "NULL" || [wire_path $wire] ne [wire_path $read_wire]} {
+    incr rerouted
+    continue
+  }
+  odb::dbWire_destroy $wire
+  [odb::dbWire_create $net] append $read_wire
+}
+odb::dbDatabase_destroy $as_read
+puts "ECO hold: [expr {[llength $clock_rules] / 2}] clock nets, $rerouted of them changed by the router"
 check_antennas -report_file $::env(REPORTS_DIR)/drt_antennas_eco_hold.log
 if {![design_is_routed]} {
   error "ECO hold: the design has unrouted nets"
