@@ -528,10 +528,12 @@ puts "ECO: $small_buffers new sg13g2_buf_1 made sg13g2_buf_2"
 # hold is repaired once more on the same estimates
 repair_timing -hold -hold_margin 0.06 -allow_setup_violations -max_buffer_percent 5
 
-# The SRAM pins' antenna diodes again: a buffer that a repair put in front of
-# a pin, or behind a read-data pin, leaves the pin or the new gate without one
+# The SRAM pins' antenna diodes again, since a buffer that a repair put in
+# front of a pin, or behind a read-data pin, leaves the pin or the new gate
+# without one. The gates that input ports drive get theirs here.
 source $::env(JALORI_ROOT)/flow/macro_diodes.tcl
-macro_diodes_legalize [macro_diodes_place {input sink}] {PLACED FIRM LOCKED FIXED}
+source $::env(JALORI_ROOT)/flow/port_diodes.tcl
+macro_diodes_legalize [macro_diodes_place {input sink port}] {PLACED FIRM LOCKED FIXED}
 legalize_changed $placed_insts
 if {[macro_diodes_report]} {
   utl::error FLW 984 "ECO: SRAM pins without an antenna diode within reach"

@@ -55,7 +55,8 @@ foreach name $missed {
     -buffer_name eco_hold_$count -net_name eco_hold_net_$count
 }
 source $::env(JALORI_ROOT)/flow/macro_diodes.tcl
-macro_diodes_legalize [macro_diodes_place {input sink}] {PLACED FIRM LOCKED FIXED}
+source $::env(JALORI_ROOT)/flow/port_diodes.tcl
+macro_diodes_legalize [macro_diodes_place {input sink port}] {PLACED FIRM LOCKED FIXED}
 set locked {}
 foreach inst [$block getInsts] {
   if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $kept [$inst getName]]} {

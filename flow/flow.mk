@@ -98,7 +98,7 @@ base-gds: route
 eco: route
 	$(FLOW_STAMP) $(FLOW_STAMPS)/eco \
 	  --inputs $(addprefix $(FLOW_RESULTS)/,5_route.odb 5_route.sdc) $(FLOW_LAYOUT) $(FLOW_ROOT)/flow/eco.tcl \
-	    $(FLOW_ROOT)/flow/rc_scale.json $(FLOW_ROOT)/flow/macro_diodes.tcl \
+	    $(FLOW_ROOT)/flow/rc_scale.json $(FLOW_ROOT)/flow/macro_diodes.tcl $(FLOW_ROOT)/flow/port_diodes.tcl \
 	  --outputs $(addprefix $(FLOW_ECO)/,5_4_eco.odb 5_4_eco.sdc eco_after_slow.spef eco_after_fast.spef) \
 	  -- $(FLOW_ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(FLOW_ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco \
 	    JALORI_BASE_RESULTS=$(FLOW_RESULTS)
@@ -108,7 +108,8 @@ eco: route
 eco-hold: eco
 	$(FLOW_STAMP) $(FLOW_STAMPS)/eco-hold \
 	  --inputs $(addprefix $(FLOW_ECO)/,5_4_eco.odb 5_4_eco.sdc eco_after_slow.spef eco_after_fast.spef) \
-	    $(FLOW_LAYOUT) $(FLOW_ROOT)/flow/eco_hold.tcl $(FLOW_ROOT)/flow/macro_diodes.tcl $(FLOW_ROOT)/flow/rc_scale.json \
+	    $(FLOW_LAYOUT) $(FLOW_ROOT)/flow/eco_hold.tcl $(FLOW_ROOT)/flow/macro_diodes.tcl $(FLOW_ROOT)/flow/port_diodes.tcl \
+	    $(FLOW_ROOT)/flow/rc_scale.json \
 	  --outputs $(addprefix $(FLOW_ECO)/,5_route.odb 5_route.sdc) \
 	  -- $(FLOW_ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(FLOW_ROOT)/flow/eco_hold.tcl RUN_LOG_NAME_STEM=5_5_eco_hold
 
