@@ -96,8 +96,9 @@ alone would block every layer that carries a shape, so ``flow/views.tcl``
 writes the TopMetal1 straps in its place.
 
 Inside the block the antenna rule holds with the SRAMs' own metal and gates
-counted. Each SRAM input, and each gate that an SRAM output drives, has an
-antenna diode of its own beside it (``flow/macro_diodes.tcl``), and ``make
+counted. Each SRAM input, each gate that an SRAM output drives and each gate
+that an input port drives has an antenna diode of its own beside it
+(``flow/macro_diodes.tcl``, ``flow/port_diodes.tcl``), and ``make
 check-antenna`` runs the kit's antenna deck on the GDS with a diffusion
 counted only from the layer that joins it. The LEF carries no antenna values
 on its pins, so the chip's wires to the block's ports must be checked on the

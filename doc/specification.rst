@@ -309,7 +309,21 @@ chain by whole buffers, delays the registers at ports that arrive more than
 0.35 ns ahead of their mean, steps down the clock buffer of an SRAM that
 leads by more than 0.62 ns, gives a clock buffer whose pins see too slow a
 slew the next size up, repairs slew, load, hold and setup, and routes the
-changed nets again (run records r08 to r10, r13 and r14).
+changed nets again (run records r08 to r10, r13 and r14). A last step
+(``flow/eco_hold.tcl``) times that routed database on the same extracted
+wires, puts a delay cell in front of each endpoint still under 0.02 ns of
+hold, and routes only the nets it changed.
+
+Every SRAM input, and every gate that an SRAM output drives, has an antenna
+diode of its own (``flow/macro_diodes.tcl``), since the router's antenna check
+does not see the metal and gates inside an SRAM. The inputs' diodes are placed
+before detailed placement on the free sites nearest their pins, just outside
+the halo, and held there. The gates' diodes follow before global routing. A
+pin whose net a repair has split gets its diode back on its own net, and each
+stage fails if a pin has no diode of its own within reach (30 um past the
+halo for an input, 40 um for a gate). The post-route ECO also gives every
+gate that an input port drives a diode of its own (``flow/port_diodes.tcl``),
+since the port's driver joins such a net only through the chip's wiring.
 
 Clock gates (``rtb_clock_gate`` around ``sg13g2_slgcp_1``, test enable on
 ``scan_en``) sit on the register-file write enables and on the distance units,

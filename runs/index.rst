@@ -244,3 +244,13 @@ and its ``record`` check compares later runs with it.
      - 0
      - 0.844
      - r17_core_reset_decision.rst
+   * - r18 antenna diodes at SRAM pins and input ports, last hold step (release 1.4 layout)
+     - f114ccf to b404c81
+     - GDS, views, whole sign-off run (recorded), SIGNOFF PASS; strict antenna check passes; estimate over its bar
+     - +1.199 (sign-off)
+     - 0
+     - +0.049 (sign-off)
+     - 0
+     - 0
+     - 0.861
+     - r18_sram_antennas.rst

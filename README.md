@@ -8,7 +8,7 @@ requests it sums 64 delayed, interpolated and apodized samples into one 20-bit
 output, one point every 8 cycles with a fixed latency of 27 cycles. The chip
 uses it four times.
 
-![routed layout, run r17](runs/jalori_rtb_route.png)
+![routed layout, run r18](runs/jalori_rtb_route.png)
 
 **RTL freeze: commit e943162.** The RTL files of that commit are frozen. From
 here on an RTL change needs a reason from a report, a review or a failing
@@ -24,9 +24,56 @@ change only at clock edges, for a failing case
 registers alone take the core reset's decision on an access, for a failing
 case (`runs/r17_core_reset_decision.rst`).
 
+## Release 1.4
+
+**Release commit: the commit that records run r18 (named below after the release run).** Release 1.4 mends
+antenna faults of release 1.3 that neither the router's check nor sign-off
+sees. On release 1.3's GDS, with the metal and gates inside the SRAMs counted
+and a driver protecting a gate only from the layer that joins it, four SRAM
+address gates stood at ratios of 230 to 255 against the limit of 200
+(`runs/r18_sram_antennas.rst`). The function, outline, pins, clocks, latency
+and throughput are release 1.3's, and so is the LEF. No RTL changed.
+
+* Flow (f114ccf, 8b560e5): every SRAM input and every gate that an SRAM
+  output drives has an `sg13g2_antennanp` of its own beside it
+  (`flow/macro_diodes.tcl`). The inputs' 2,528 diodes are placed before
+  detailed placement opposite their pins, just outside the halo, and held
+  there. A pin whose net a repair splits gets its diode back, and each stage
+  fails if a pin has no diode of its own within reach.
+* ECO (b404c81, f1ed626): every gate that an input port drives gets a diode
+  too (`flow/port_diodes.tcl`, 280 gates), since such a net has no diffusion
+  inside the block. The antenna repair after the ECO's reroute works with a
+  margin of 10%.
+* Flow (a19f951, 2fdbf8f): `make eco-hold` (`flow/eco_hold.tcl`) times the
+  ECO's routed database on its own extracted wires and puts a delay cell in
+  front of each endpoint still under 0.02 ns of hold. The ECO's own last
+  round is timed on placement estimates and had left -0.027 ns at an SRAM
+  data pin.
+* Checks (55246a4): `make check-antenna` runs the kit's KLayout antenna deck,
+  copied at run time with a diffusion counted only from the layer that joins
+  it, on the final GDS (about 15 minutes on 6 threads). It fails on release
+  1.3's GDS with the four SRAM gates and one more gate at 200.4, and its
+  self-test GDS has one gate whose diode joins only at Metal3, which the
+  kit's deck passes. `make signoff` now runs every own check even after one
+  has failed (d4cd6eb).
+
+Run r18 built the layout in a clone of its own, from an empty build folder at
+f114ccf, with each later change redone from the first stage it touched (the
+record lists them). It was not rebuilt from an empty folder at b404c81. The
+whole sign-off on it (`signoff run signoff/jalori_rtb.toml -j 8 --record`,
+recorded in `runs/signoff.csv`) gave
+
+    SIGNOFF PASS jalori_rtb: 30 passed; not applicable: frozen, levels, faults, record
+
+with power 62.27 mW, setup +1.199 ns and hold +0.049 ns, and `make
+check-antenna` gave `PASS antenna: 0 violations of the strict deck`. Every
+own check passes except the power estimate, 73.62 mW against release 1.1's
+bar of 73.1 mW, for release 1.2's reason. The miss stands in
+`signoff/pending`.
+
 ## Release 1.3
 
-**Release commit: 650d31b.** Release 1.3 mends one fault of release
+**Release commit: 650d31b.** Its antenna faults at the SRAM pins are mended in release 1.4. Release 1.3 mends one fault of release
 1.2 and lays the block out anew. In release 1.2, a `CONTROL` write or a
 status read whose handshake was the first `cfg_clk` edge after
 `core_rst_n` fell was served, although the capture and the counters were
@@ -253,40 +300,41 @@ Not checked in the release runs, with the reason:
 
 ## Targets
 
-Figures from the release layout, run r17: `signoff run signoff/jalori_rtb.toml
+Figures from the release layout, run r18: `signoff run signoff/jalori_rtb.toml
 -j 8 --record` (recorded in `runs/signoff.csv`), `make -k own-checks` and
-`make clock-picture` on it. Rows marked r14 were not measured again on
-releases 1.2 and 1.3.
+`make clock-picture` on it, and `make check-antenna` on its GDS. Rows
+marked r14 were not measured again on releases 1.2 to 1.4.
 
 | target (specification) | measured | run |
 |---|---|---|
-| one point every 8 cycles (12.5 M points/s) | 8 cycles (`bench_cycles_per_point`), with capture running | r17 |
-| fixed latency, at most 30 cycles | 27 cycles for every point, every run; also on both netlists (gatesim 18 of 18) | r17 |
-| about 33,000 cells at synthesis | 34,637 logic cells, 42,668 cells at synthesis with buffers and ties (r16: 34,905 and 43,139), DISTANCE_UNITS 3 | r17 |
-| setup at the slow corner, 0.3 ns uncertainty, 5% OCV | +1.589 ns (`seq_valid` to a `DROPPED_REQUESTS` register; r16: +1.551) | r17 |
-| hold at every corner, 0.05 ns uncertainty | +0.030 ns (fast corner, a capture register's scan input; r16: +0.025) | r17 |
-| shift mode at 20 MHz | setup +14.84 ns, hold +0.030 ns | r17 |
-| port budgets (ADC 4.0, sequencer 4.5, uplink 5.0, AXI 8.0 ns) | in the SDC; sdc, constrained, exceptions and port skew pass (0.309 ns at slow on `cfg_clk`, limit 0.6; 0.325 ns on `core_clk`, limit 0.5) | r17 |
-| outline 1.6:1, long side south, 53% utilization; locked die area 5.70 to 5.72 mm2, aspect 1.584 to 1.616 | die 3,024.48 x 1,890.00 um, 5,716,267 um2, 1.6003:1; 54.5% (0.8440 mm2 of cells without fill, 0.080 mm2 of them spares, 2.1133 mm2 of SRAM, 5.4227 mm2 of core) | r17 |
-| signals on Metal1 to Metal5 | Metal2 to Metal5, routing check passes | r17 |
-| grid on Metal5, TopMetal1, TopMetal2; static IR within 2% | grid passes; 0.090% (1.08 mV) static drop at sign-off's power, fed at the TopMetal2 pins | r17 |
-| power of release 1.1, at most 63.8 mW by sign-off (10% below release 1.0.1's 70.94), workload `+test=workload` (points at the full rate while bursts are captured), typical corner | 62.40 mW (24.8 mW SRAMs, 19.0 mW registers, 10.2 mW clock network, 8.4 mW combinational); goal `power_mw` passes | r17 |
-| the estimate with the Liberty's conditions at most 73.1 mW (10% below 81.27) | **missed**: 73.75 mW (`make check-power-estimate`; r16: 73.92, r14: 72.42). The spare groups' clock gates and their tree branches are the rise; pending row `power_estimate` | r17 |
+| one point every 8 cycles (12.5 M points/s) | 8 cycles (`bench_cycles_per_point`), with capture running | r18 |
+| fixed latency, at most 30 cycles | 27 cycles for every point, every run; also on both netlists (gatesim 18 of 18) | r18 |
+| about 33,000 cells at synthesis | 34,637 logic cells, 42,668 cells at synthesis with buffers and ties (r16: 34,905 and 43,139), DISTANCE_UNITS 3 | r18 |
+| setup at the slow corner, 0.3 ns uncertainty, 5% OCV | +1.199 ns (`u_capture.strobe` to the enable of bank 7's port clock gate; r17: +1.589) | r18 |
+| hold at every corner, 0.05 ns uncertainty | +0.049 ns (fast corner, a capture register's scan input; r17: +0.030) | r18 |
+| shift mode at 20 MHz | setup +15.08 ns, hold +0.049 ns | r18 |
+| port budgets (ADC 4.0, sequencer 4.5, uplink 5.0, AXI 8.0 ns) | in the SDC; sdc, constrained, exceptions and port skew pass (0.346 ns at slow on `cfg_clk`, limit 0.6; 0.235 ns on `core_clk`, limit 0.5) | r18 |
+| outline 1.6:1, long side south, 53% utilization; locked die area 5.70 to 5.72 mm2, aspect 1.584 to 1.616 | die 3,024.48 x 1,890.00 um, 5,716,267 um2, 1.6003:1; 54.9% (0.8612 mm2 of cells without fill, 0.080 mm2 of them spares, 2.1133 mm2 of SRAM, 5.4227 mm2 of core) | r18 |
+| signals on Metal1 to Metal5 | Metal2 to Metal5, routing check passes | r18 |
+| grid on Metal5, TopMetal1, TopMetal2; static IR within 2% | grid passes; 0.090% (1.08 mV) static drop at sign-off's power, fed at the TopMetal2 pins | r18 |
+| power of release 1.1, at most 63.8 mW by sign-off (10% below release 1.0.1's 70.94), workload `+test=workload` (points at the full rate while bursts are captured), typical corner | 62.27 mW (24.8 mW SRAMs, 19.0 mW registers, 10.0 mW clock network, 8.4 mW combinational); goal `power_mw` passes | r18 |
+| the estimate with the Liberty's conditions at most 73.1 mW (10% below 81.27) | **missed**: 73.62 mW (`make check-power-estimate`; r17: 73.75, r14: 72.42). The spare groups' clock gates and their tree branches are the rise; pending row `power_estimate` | r18 |
 | points without capture and idle not above release 1.0.1 (83.56 and 15.84 mW by sign-off, 77.16 and 11.95 mW estimated) | points 71.79 mW by sign-off and 67.49 mW estimated, idle 5.59 and 4.34 mW (`make operating-points`); not run on releases 1.2 and 1.3 | r14 |
-| no data-path register drives more than 16 sinks | 16 at most (own check; antenna diodes counted apart, `s_axi_rresp` counted as a control register at 23 sinks); no net over the Liberty's fanout of 8 (sign-off) | r17 |
-| SRAM clock about 0.5 ns ahead of its registers | 0.400 to 0.584 ns at slow on the extracted wires (own check, window 0.3 to 0.7) | r17 |
-| core_clk and cfg_clk trees within 100 ps | -0.024 ns at slow and at fast (own check); insertion 3.106 ns at slow and 1.257 ns at fast (core_clk, sign-off) | r17 |
-| core_clk registers spread under 0.8 ns at slow (release 1.2) | 0.527 ns with the 496 spare flops and without them (`make clock-picture`, extracted wires scaled 1.12; r16: 0.659) | r17 |
-| clock slew at typical, 150 ps | 119.9 ps worst | r17 |
-| slew and load limits at every corner | met; worst 0.464 ns at an SRAM's `A_DIN` (limit 0.595) and 285.7 fF (limit 300) at slow | r17 |
-| read-data register beside its SRAM pin | placed opposite its `B_DOUT` pin (`flow/read_registers.tcl`, 240 registers) | r17 |
-| equivalence, structure, crossings | pass | r17 |
-| coverage 90%, mutants 85% of 30 and 70% of 20 | 100% of lines, 99.4% of branches; 30 of 30 and 20 of 20 mutants with the extra benches, 28 of 30 (93.3%) and 20 of 20 with the testbench alone, which is what a release counts | r17 |
-| DRC and LVS | both pass (DRC: the kit's main rules; the extra rules left out) | r17 |
-| scan: eight chains, shifted through on the final netlist | 739 to 785 flops a chain, spare flops included, all eight shift (own check) | r17 |
-| spare capacity: about 100 logic gates and 16 flops within 300 um of every point of the rows (release 1.2) | at least 105 gates and 20 flops at all 28,501 points, worst at (2258.05, 32.13) um; 140 groups, 4,900 cells (`make check-spares` on the final database) | r17 |
-| hand-off views agree with the layout | `[[rebuilt]]`: committed LEF and both Liberty files equal the built ones; ports, size, corners, wire scale and pin order agree (own checks); the LEF's pins are release 1.0's | r17 |
-| clean rebuild reproduces the layout | r17 was built once from an empty build folder; a second clean rebuild was not run | r17 |
+| no data-path register drives more than 16 sinks | 16 at most (own check; antenna diodes counted apart, `s_axi_rresp` counted as a control register at 23 sinks); no net over the Liberty's fanout of 8 (sign-off) | r18 |
+| SRAM clock about 0.5 ns ahead of its registers | 0.407 to 0.535 ns at slow on the extracted wires (own check, window 0.3 to 0.7) | r18 |
+| core_clk and cfg_clk trees within 100 ps | -0.094 ns at slow and -0.056 ns at fast (own check); mean insertion 2.989 ns at slow and 1.197 ns at fast (core_clk registers, own check) | r18 |
+| core_clk registers spread under 0.8 ns at slow (release 1.2) | 0.575 ns with the 496 spare flops and without them (`make clock-picture`, extracted wires scaled 1.12; r17: 0.527) | r18 |
+| clock slew at typical, 150 ps | 122.3 ps worst | r18 |
+| slew and load limits at every corner | met; worst 0.468 ns at an SRAM's `A_DIN` (limit 0.595) and 275.8 fF (limit 300) at slow | r18 |
+| read-data register beside its SRAM pin | placed opposite its `B_DOUT` pin (`flow/read_registers.tcl`, 240 registers) | r18 |
+| equivalence, structure, crossings | pass | r18 |
+| coverage 90%, mutants 85% of 30 and 70% of 20 | 100% of lines, 99.4% of branches; 30 of 30 and 20 of 20 mutants with the extra benches, 28 of 30 (93.3%) and 20 of 20 with the testbench alone, which is what a release counts | r18 |
+| DRC and LVS | both pass (DRC: the kit's main rules; the extra rules left out) | r18 |
+| antenna rule, the SRAMs' inside counted | sign-off's antenna check passes; `make check-antenna` (the kit's deck with a diffusion counted from the layer that joins it) finds no gate over 200; release 1.3's GDS had five, up to 255.4 | r18 |
+| scan: eight chains, shifted through on the final netlist | 739 to 785 flops a chain, spare flops included, all eight shift (own check) | r18 |
+| spare capacity: about 100 logic gates and 16 flops within 300 um of every point of the rows (release 1.2) | at least 105 gates and 20 flops at all 28,501 points, worst at (2258.05, 32.13) um; 140 groups, 4,900 cells (`make check-spares` on the final database) | r18 |
+| hand-off views agree with the layout | `[[rebuilt]]`: committed LEF and both Liberty files equal the built ones; ports, size, corners, wire scale and pin order agree (own checks); the LEF's pins are release 1.0's | r18 |
+| clean rebuild reproduces the layout | r18 was built from an empty build folder at f114ccf and its later stages redone at each change; no rebuild from an empty folder at b404c81 was run | r18 |
 
 Closed: the specification, interface, integration notes and review table
 (cases P1 to P5 of the power recovery and E1 to E5 of the ECO readiness among
@@ -297,22 +345,29 @@ surviving mutant; the constraints for both modes, with the spare gates
 stated for each; the locked outline; the floorplan, grid, scan, placement
 with spare groups, clock trees planned for power with balanced gated
 branches, routing and a post-route ECO that reroutes only the nets it
-changes; the hand-off views of release 1.3 at sign-off's wire scale,
-committed and held to the layout by sign-off; the pin tables and pin-order
-check; release 1.3 signed off by the command with `--release` (SIGNOFF PASS,
-31 passed); every own check but the power estimate; coverage in CI.
+changes, with a last hold step on its extracted wires; an antenna diode of
+its own at every SRAM pin and every gate that an input port drives, and the
+antenna rule met with the SRAMs' inside counted (`make check-antenna`); the
+hand-off views of release 1.4 at sign-off's wire scale, committed and held
+to the layout by sign-off; the pin tables and pin-order check; release 1.4
+signed off by the command (SIGNOFF PASS, run r18); every own check but the
+power estimate; coverage in CI.
 
 Open:
 
-* the power estimate of release 1.3 misses its bar (73.75 against
-  73.1 mW, `make check-power-estimate` on run r17, pending row
-  `power_estimate`). The clock network rises from 8.9 mW (r14) to 10.2 mW
+* the power estimate of release 1.4 misses its bar (73.62 against
+  73.1 mW, `make check-power-estimate` on run r18, pending row
+  `power_estimate`). The clock network rises from 8.9 mW (r14) to 10.0 mW
   by sign-off with the spare gates' clock pins and the tree branches that
   reach them; cutting them is the next step of the ECO readiness;
 * the qualification trial of the ECO readiness (a metal-only change of no
   function on the release layout, with a `[frozen]` table), the operating
   points with the spares' share of the power, and the kit's extra DRC rules
-  were not run on releases 1.2 and 1.3;
+  were not run on releases 1.2 to 1.4;
+* the LEF carries no antenna values on its pins, so the chip's wires to the
+  block's ports are checked only on the chip's GDS. `make check-antenna`
+  takes about 15 minutes, so it runs in `make signoff`, not in CI. It names
+  a fault inside an SRAM only by the SRAM's nearest pin label;
 * a status or counter read whose handshake edge falls within a setup time
   of a core reset's assertion may be served, since the rule lets such a
   fall count from the next edge. The registers it reads are then being
@@ -326,9 +381,9 @@ Open:
   power by the product of its pins' duties, and adds the scan flip-flops'
   unconditioned clock-pin energy in every state. Each SRAM port's enables are
   one net, so the timer counts a port enabled in a share d of the cycles as d
-  squared. With capture running it gives 62.40 mW where the Liberty's
-  conditions give 73.75 mW (run r17, `signoff` 1.6d, read again for release
-  1.3 with the same result). No check fails on it, so there is no
+  squared. With capture running it gives 62.27 mW where the Liberty's
+  conditions give 73.62 mW (run r18, `signoff` 1.6d; the gap stands as in
+  releases 1.2 and 1.3). No check fails on it, so there is no
   pending row, and `make check-power-estimate` holds the estimate in the own
   checks.
 
@@ -364,13 +419,14 @@ OpenROAD and Yosys (`read_slang`), Verilator, Icarus Verilog, KLayout, Python
 | `make reset-crossing-bench` | each reset dropped alone inside a core cycle around restarts and configuration writes, and the core reset around `CONTROL` writes and status reads, on the RTL of `design.json` (Verilator; `RESET_CROSSING_DESIGN=` for another) |
 | `make bench` | the testbench through `signoff` |
 | `make place` | synthesis, floorplan, scan replacement, power grid and global placement |
-| `make gds` | the flow to GDS: routing (variant `base`), the post-route ECO (`flow/eco.tcl`, variant `eco`), fill and streaming; each stage redone only when its inputs' content changed |
+| `make gds` | the flow to GDS: routing (variant `base`), the post-route ECO (`flow/eco.tcl`, variant `eco`) and its last hold repair (`flow/eco_hold.tcl`), fill and streaming; each stage redone only when its inputs' content changed |
 | `make base-gds` | the routed `base` variant finished and streamed without the ECO, for comparison (`signoff run ... -D variant=base`) |
 | `make views` | hand-off views: GDS, LEF, Liberty at slow and fast (a session each), netlist, SPEF, SDC |
-| `make own-checks` | the project's own checks on the latest database (outline, fanout, clock trees, scan, four-state reset, SRAM resets, views, pin order, the power estimate, the spares); `make own-checks-selftest` shows each failing on a bad input |
+| `make own-checks` | the project's own checks on the latest database (outline, fanout, clock trees, scan, four-state reset, SRAM resets, views, pin order, the power estimate, the spares, antennas); `make own-checks-selftest` shows each failing on a bad input |
 | `make check-spares` | the spare capacity (spare gates by kind and spare flops within 300 um of the worst point of the rows), the spares' wiring and the metal revision cells on the final database; its self-test removes the spares and sees it fail |
 | `make spare-picture` | the spare groups over the die by clock domain, with the worst point (`build/checks/spare_picture`) |
 | `make check-power-estimate` | the estimate with the Liberty's conditions of the sign-off run's power (`make power-breakdown`), held to release 1.1's 73.1 mW |
+| `make check-antenna` | antenna ratios of the final GDS under a copy of the kit's KLayout deck in which a diffusion counts only from the layer that joins it, the SRAMs' own metal and gates included (about 16 minutes on 6 threads); its self-test runs a small GDS with one gate protected only through Metal3 |
 | `make pin-table` | `doc/pins.rst` from the LEF of `make views` |
 | `make operating-points` | sign-off's power check at three operating points of the workload run (with capture, points only, idle) on the built layout, and their table (`build/power/operating_points.rst`) |
 | `make power-breakdown` | where the power of a sign-off power run goes (`SIGNOFF_OUT=`, default the whole run's folder): groups, SRAM ports, units, clock trees and gates, register clock pins, hold and repair buffers, and the estimate with the Liberty's conditions (`build/power/breakdown.rst`) |
