@@ -180,6 +180,17 @@ the trees are balanced within -0.094 ns at slow.
 The views were written again. The LEF equals release 1.3's byte for byte, so
 ``doc/pins.rst`` is unchanged. Both Liberty files changed (new timing).
 
+The release run, ``make signoff SIGNOFF_FLAGS=--release`` on a clean
+checkout of f6720d0 (this clone, every flow stamp up to date), took 38 min
+23 s::
+
+    SIGNOFF PASS jalori_rtb: 31 passed; not applicable: frozen, levels, faults
+    ...
+    FAIL power_estimate: 73.62 mW, above 73.10 mW
+    PASS spares: 140 groups, 4900 cells of 79761 um2; ...
+    PASS antenna: 0 violations of the strict deck on .../eco/6_final.gds
+    make: *** [Makefile:58: signoff] Error 1
+
 Not run on r18: a rebuild from an empty build folder at b404c81, the
 operating points, the qualification trial of the ECO readiness and the kit's
 extra DRC rules. The LEF still carries no antenna values on its pins.

@@ -26,7 +26,7 @@ case (`runs/r17_core_reset_decision.rst`).
 
 ## Release 1.4
 
-**Release commit: the commit that records run r18 (named below after the release run).** Release 1.4 mends
+**Release commit: f6720d0.** Release 1.4 mends
 antenna faults of release 1.3 that neither the router's check nor sign-off
 sees. On release 1.3's GDS, with the metal and gates inside the SRAMs counted
 and a driver protecting a gate only from the layer that joins it, four SRAM
@@ -70,6 +70,20 @@ check-antenna` gave `PASS antenna: 0 violations of the strict deck`. Every
 own check passes except the power estimate, 73.62 mW against release 1.1's
 bar of 73.1 mW, for release 1.2's reason. The miss stands in
 `signoff/pending`.
+
+The release was run with `make signoff SIGNOFF_FLAGS=--release` on a clean
+checkout of f6720d0 (the r18 clone with its build folder, every flow stamp
+up to date, the views written again and equal to the committed ones), in
+38 min 23 s:
+
+    SIGNOFF PASS jalori_rtb: 31 passed; not applicable: frozen, levels, faults
+
+Every own check then ran. All passed but the estimate
+(`FAIL power_estimate: 73.62 mW, above 73.10 mW`), among them `make
+check-antenna` (`PASS antenna: 0 violations of the strict deck`, 1,131 s on
+8 threads), so `make signoff` ended with an error for the estimate alone.
+Commits after f6720d0 change only documents and records, and their figures
+come from run r18.
 
 ## Release 1.3
 
@@ -350,7 +364,7 @@ its own at every SRAM pin and every gate that an input port drives, and the
 antenna rule met with the SRAMs' inside counted (`make check-antenna`); the
 hand-off views of release 1.4 at sign-off's wire scale, committed and held
 to the layout by sign-off; the pin tables and pin-order check; release 1.4
-signed off by the command (SIGNOFF PASS, run r18); every own check but the
+signed off by the command with `--release` (SIGNOFF PASS, 31 passed); every own check but the
 power estimate; coverage in CI.
 
 Open:
